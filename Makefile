@@ -1,0 +1,19 @@
+# ======================================================================
+# Makefile: build, test and sign-off targets of the filter array
+# ======================================================================
+
+SHELL   := /bin/bash
+BUILD   := build
+THREADS ?= 4
+
+.PHONY: all test clean
+all: test
+
+include $(sort $(wildcard tools/*.mk))
+-include tb/tile.mk
+-include tb/array.mk
+-include flow/flow.mk
+-include signoff/signoff.mk
+
+clean:
+	rm -rf $(BUILD)/*
