@@ -1,0 +1,88 @@
+# ======================================================================
+# bpf_tile.sdc: tile constraints, functional and scan shift modes
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Sign-off names the mode. Synthesis and the flow leave it unset and get
+# the functional clock with scan_en free, so that repair sees shift paths.
+set timing_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set timing_mode $::env(SIGNOFF_MODE)
+}
+if {$timing_mode ni {func shift flow}} {
+  error "bpf_tile.sdc: unknown mode $timing_mode"
+}
+
+# ----------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------
+
+set clk_period 941
+if {$timing_mode eq "shift"} {
+  set clk_period 10000
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------
+
+if {$timing_mode eq "func"} {
+  # Functional mode never shifts
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$timing_mode eq "shift"} {
+  # Shift mode holds every chain shifting
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------
+
+# The flow writes the timing views with TIMING_VIEW set, because
+# write_timing_model would add the clock driver's delay to every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Snapshot chain, configuration and reset
+# Input and output budgets add up to a whole hop between neighbouring
+# tiles (911 ps, up to about 250 ps of spine wire, 40 ps of skew), so a
+# hop closes whenever both tiles close alone. The -30 ps output minimum
+# keeps each output steady 30 ps past the edge, which with the 10 ps hold
+# uncertainty covers the skew between tiles.
+set chain_inputs [get_ports {in_* cfg_* rst_n}]
+set_input_delay  {*}$outside -max 500 $chain_inputs
+set_input_delay  {*}$outside -min 0   $chain_inputs
+set_output_delay {*}$outside -max 700 [get_ports out_*]
+set_output_delay {*}$outside -min -30 [get_ports out_*]
+
+# Scan
+# Each scan port gets 40% of the period, which leaves the array 30% for its
+# own budget and 10% for the route between the tile and its die pins.
+set scan_budget [expr {0.4 * $clk_period}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0            [get_ports scan_out*]
