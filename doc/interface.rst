@@ -330,13 +330,16 @@ staging. A write to a ``_HI`` address of the same word, with the staged flag
 set, commits the high and staged low data together. A ``_HI`` write to any
 other word, or with the flag clear, ends with PSLVERR and changes nothing. Every
 ``_HI`` write clears the staged flag, whatever its outcome, and ``presetn``
-clears it.
+clears it. A ``_LO`` write that ends with PSLVERR (an address that is not
+mapped) changes nothing, the staged flag included.
 
 A commit needs the main domain, and the APB slave inserts wait states until
 the main domain answers. It ends with PSLVERR, and changes nothing, in these
 cases:
 
-- the main domain is in reset, or enters reset before the commit is applied;
+- the main domain is in reset, or enters reset while the commit waits for its
+  answer (a commit applied just before the reset also ends with PSLVERR, and
+  the reset clears it in either case);
 - for ``INSN_HI``: the array is not drained, or ``in_valid`` is 1 at the edge
   at which the commit would apply.
 
@@ -360,7 +363,12 @@ the APB domain. A read of ``COUNT_HI[v]`` returns the frozen word at once
 when it belongs to counter v, and ends with PSLVERR when it belongs to
 another counter or nothing is frozen. The frozen word stays until the next
 ``COUNT_LO`` read or ``presetn``, so a 64-bit value read low word first is
-consistent across a carry.
+consistent across a carry. A ``COUNT_LO`` read that ends with PSLVERR, such
+as one during a main reset, leaves nothing frozen.
+
+A counter increments at the edge that samples ``out_valid`` = 1 at the egress
+register's output, and a counter write is compared with the increment at
+that edge.
 
 6.4 Instruction words
 ---------------------
@@ -408,8 +416,14 @@ the ``pclk`` domain. While it is low:
   that was waiting for the main domain ends with PSLVERR;
 - ``MAIN_RESET`` reads 1 and ``RESET_SEEN`` is set.
 
+The reset reaches the egress and the counters through the synchronizer and
+the reset pipeline, so packets already in the chain can still leave, and be
+counted, for up to 10 edges after ``rst_n`` falls.
+
 ``rst_n`` must stay low for at least 16 ``clk`` periods and 5 ``pclk``
-periods, whichever is longer (50 ns at the nominal clocks). Let edge 0 be the
+periods, whichever is longer (50 ns at the nominal clocks); this covers the
+synchronizers of both domains sampling one edge late and a commit that is
+waiting for its answer. Let edge 0 be the
 first rising edge of ``clk`` after ``rst_n`` rises. The ingress accepts
 packets from edge ``RESET_OPEN`` = 9 on, and ``in_valid`` must be 0 at edges
 0 to 8. This allows one more edge than a zero-delay simulation takes, for
@@ -428,12 +442,13 @@ handshake. While it is low:
 - packets flow, and the program and counters are kept.
 
 ``presetn`` must stay low for at least 5 ``pclk`` periods (50 ns). A transfer
-cut by ``presetn`` gets no response, and a commit that it carried may or may
-not have been applied. The slave serves a transfer whose access phase it first
-sees after ``presetn`` rises, including one whose setup phase fell within the
-reset; a transfer may start in the first ``pclk`` cycle after the reset has
-ended inside the slave, which is at most 3 rising edges of ``pclk`` after
-``presetn`` rises.
+in progress when ``presetn`` is asserted is abandoned, and a commit that it
+carried may or may not have been applied. The slave serves a transfer whose
+access phase it first sees after ``presetn`` rises, including one whose setup
+phase fell within the reset, or whose access phase the master held through
+the reset; such a transfer is served as a new one. A transfer may start in
+the first ``pclk`` cycle after the reset has ended inside the slave, which is
+at most 3 rising edges of ``pclk`` after ``presetn`` rises.
 
 7.3 Both resets
 ---------------
