@@ -1,0 +1,17 @@
+# ======================================================================
+# pnr.mk: place-and-route tool and its run options
+# ======================================================================
+
+PNR_THREADS ?= 8
+
+# pnr_run SCRIPT LOG
+pnr_run = laypnr -threads $(PNR_THREADS) -no_init -log $(2) -exit $(1) > /dev/null
+
+# pnr_checked SCRIPT LOG RECORD
+# The run stops at any constraint that matches nothing and at anything
+# dropped or guessed, and ends non-zero when an end of a path is untimed or
+# a register unclocked; the record says why. Setup, hold, limits, legal
+# rows and whole rails are judged after the clock tree, not here.
+PNR_CI_CHECKS := timed clocked
+pnr_checked = printf 'check_run {$(PNR_CI_CHECKS)}\nsource $(1)\n' > $(3:.json=.tcl) && \
+  laypnr -threads $(PNR_THREADS) -no_init -log $(2) --run-record $(3) --no-guess -exit $(3:.json=.tcl) > /dev/null
