@@ -187,6 +187,8 @@ are not used. The address a is the base register plus ``off`` sign-extended,
 in 64-bit arithmetic that wraps. Byte i of the access (i from 0 to length - 1)
 is at address (a + i) mod 2^64, and is inside the window when that address is
 below 32. Bytes are little-endian: byte i is bits 8i + 7 to 8i of the value.
+An access that wraps reaches the window: with a = -3, an 8-byte store writes
+window bytes 0 to 4 with bytes 3 to 7 of its value.
 
 - LDX writes ``dst`` with the bytes read, zero-extended. A byte outside the
   window reads as zero.
@@ -228,7 +230,8 @@ A snapshot presented with ``in_valid`` = 1 at rising edge n leaves with
 ``out_valid`` = 1 sampled at rising edge n + ``TILE_LATENCY``. While
 ``out_valid`` is 0 the other ``out_`` ports are undefined. The stage loaded
 by ``cfg_we[k]`` at rising edge n executes the new word on every snapshot
-that enters the tile at edge n or later. ``rst_n`` = 0 at an edge clears every
+that enters the tile at edge n or later; a snapshot already inside the tile
+may see the old or the new word. ``rst_n`` = 0 at an edge clears every
 valid bit and sets every instruction word to the no-operation.
 
 5 Array ports
