@@ -230,8 +230,9 @@ A snapshot presented with ``in_valid`` = 1 at rising edge n leaves with
 ``out_valid`` = 1 sampled at rising edge n + ``TILE_LATENCY``. While
 ``out_valid`` is 0 the other ``out_`` ports are undefined. The stage loaded
 by ``cfg_we[k]`` at rising edge n executes the new word on every snapshot
-that enters the tile at edge n or later; a snapshot already inside the tile
-may see the old or the new word. ``rst_n`` = 0 at an edge clears every
+that enters the tile at edge n or later. The result of a snapshot already
+inside the tile at edge n is undefined (the array loads words only while it is
+drained). ``rst_n`` = 0 at an edge clears every
 valid bit and sets every instruction word to the no-operation.
 
 5 Array ports
