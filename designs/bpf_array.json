@@ -24,24 +24,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bpf_array_tb",
-    "files": ["model/bpf_model.sv", "tb/bpf_array_tb.sv"],
-    "inc": ["tb/array"],
+    "files": [
+      "model/bpf_model.sv",
+      "tb/bpf_array_tb.sv"
+    ],
+    "inc": [
+      "tb/array"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +pclk_ps=10370",
+      "+test=program",
+      "+test=compare",
+      "+test=registers",
+      "+test=counters",
+      "+test=reset_open",
+      "+test=reset_traffic",
+      "+test=reset_min +seed=3",
+      "+test=reset_sweep",
+      "+test=reset_sweep +seed=4 +pclk_ps=9730"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bpf_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bpf_array.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bpf_array.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -80,3 +80,14 @@ ci-tile: $(TILE_BUILD)/3_2_scan_stitch.odb
 	  || { grep -A3 -i 'error\|fail' $(TILE_LOGS)/ci_check.log | tail -30; exit 1; }
 	python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --pins $(TILE_PINS) \
 	  --chains $(TILE_BUILD)/scan_chains.txt --stage global $(TILE_BUILD)/3_2_scan_stitch.def
+
+# Small picture of the placed tile for the README
+doc/images/bpf_tile_placed.png: $(TILE_BUILD)/3_place.odb flow/common/picture.tcl
+	@mkdir -p $(@D) $(TILE_BUILD)/doc_picture
+	QT_QPA_PLATFORM=offscreen $(TILE_ENV) FLOW_DEF=$(TILE_BUILD)/3_place.def \
+	  FLOW_IMAGE=$(TILE_BUILD)/doc_picture/placed.png FLOW_IMAGE_WIDTH=600 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TILE_LOGS)/doc_picture.log 2>&1 \
+	  || { tail -20 $(TILE_LOGS)/doc_picture.log; exit 1; }
+	cp $(TILE_BUILD)/doc_picture/placed.png $@
+
+picture-tile: doc/images/bpf_tile_placed.png

@@ -1,0 +1,24 @@
+.. ======================================================================
+.. runs.rst: table of layout and synthesis runs
+.. ======================================================================
+
+=================================
+Packet-Filter Stage Array: Runs
+=================================
+
+1 Table
+=======
+
+Each run that decided something is given in the table below, with its
+record. Slack is at SS with 5% derates and 30 ps setup uncertainty; before
+the clock tree it is with ideal clocks. A dash marks a figure that the stage
+does not give yet.
+
+================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
+Run                Commit   Stage        WNS ps    TNS ps   Hold ps Overflow  DRC    Area um2     Record
+================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
+synth-trial-1      62c0d12  synthesis    +8 (est.) 0        \-      \-        \-     2,719.1      synthesis.rst
+synth-tile         62c0d12  synthesis    +7 (est.) 0        \-      \-        \-     3,799.9      synthesis.rst
+synth-trial-3      62c0d12  synthesis    +1 (est.) 0        \-      \-        \-     4,895.5      synthesis.rst
+tile-place-1       087151a  placement    +54.8     0        \-      0         \-     4,580        tile_place_1.rst
+================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================

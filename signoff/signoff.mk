@@ -1,0 +1,48 @@
+# ======================================================================
+# signoff.mk: continuous-integration checks and sign-off runs
+# ======================================================================
+
+CI_OUT   := $(BUILD)/ci
+LEVELS   := bpf_tile bpf_array
+FUNCTION := lock,design,bench,mutants
+
+.PHONY: test ci-function ci-layout ci-early signoff signoff-tile signoff-array
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+test: ci-function ci-layout ci-early xcheck
+	@echo "CI: every check passed"
+
+# Specification, bench and mutants of each level
+ci-function:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION) -j $(THREADS) \
+	    --out $(CI_OUT)/$$level.function || exit 1; \
+	done
+
+# The tile through placement, the floorplan targets, and the placed
+# netlist proved equal to the RTL
+ci-layout: ci-tile place-tile
+	$(MAKE) eqcheck-tile EQCHECK_NETLIST=$(BUILD)/bpf_tile/3_place.v
+
+# Constraints of each level on what it has: the placed tile and the
+# synthesized top
+ci-early: place-tile synth-array
+	signoff run signoff/bpf_tile.toml --early $(BUILD)/bpf_tile/3_place.def \
+	  -j $(THREADS) --out $(CI_OUT)/bpf_tile.early
+	signoff run signoff/bpf_array.toml --early $(BUILD)/bpf_array/1_synth.v \
+	  -j $(THREADS) --out $(CI_OUT)/bpf_array.early
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+signoff: signoff-tile signoff-array
+
+signoff-tile:
+	signoff run signoff/bpf_tile.toml -j $(THREADS)
+
+signoff-array: signoff-tile
+	signoff run signoff/bpf_array.toml -j $(THREADS)
