@@ -13,6 +13,8 @@ include $(sort $(wildcard tools/*.mk))
 -include tb/tile.mk
 -include tb/array.mk
 -include flow/flow.mk
+-include flow/array/array.mk
+-include scripts/scripts.mk
 -include signoff/signoff.mk
 
 clean:

@@ -30,12 +30,20 @@ def read_lef_cells(paths):
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", open(path).read(), re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+([A-Z ]+?)\s*;", body)
-            cells[name] = (float(size[1]) * float(size[2]), kind[1] if kind else "")
+            outputs = set(re.findall(r"^\s*PIN\s+(\S+)\s*\n\s*DIRECTION\s+OUTPUT", body, re.M))
+            cells[name] = (float(size[1]) * float(size[2]), kind[1] if kind else "", outputs)
     return cells
 
 
-def read_def(path):
+def read_def_text(path):
     text = open(path).read()
+    if not re.search(r"^END DESIGN", text, re.M):
+        raise ValueError(f"{path} is cut short (no END DESIGN)")
+    return text
+
+
+def read_def(path):
+    text = read_def_text(path)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows = []
@@ -44,8 +52,9 @@ def read_def(path):
     section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S)[0]
     components = []
     for name, master, rest in re.findall(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section, re.M):
-        status = re.search(r"\+ (PLACED|FIXED|UNPLACED)", rest)
-        components.append((name, master, status[1] if status else None))
+        status = re.search(r"\+ (PLACED|FIXED|UNPLACED)(?: \( (-?\d+) (-?\d+) \))?", rest)
+        place = (int(status[2]) / units, int(status[3]) / units) if status and status[2] else None
+        components.append((name, master, status[1] if status else None, place))
     pins = {}
     for block in re.findall(r"^\s*-\s+(.*?);", re.search(r"^PINS.*?^END PINS", text, re.M | re.S)[0], re.M | re.S):
         name = block.split()[0]
@@ -55,6 +64,41 @@ def read_def(path):
     wiring = "".join(re.findall(r"^(?:PINS|SPECIALNETS|NETS) .*?^END (?:PINS|SPECIALNETS|NETS)", text, re.M | re.S))
     layers = set(re.findall(r"(?:ROUTED|NEW|LAYER) (M\d+|Pad)\b", wiring))
     return die, rows, components, pins, layers
+
+
+def read_def_nets(path):
+    nets = {}
+    section = re.search(r"^NETS.*?^END NETS", read_def_text(path), re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no NETS section")
+    section = section[0]
+    for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", section, re.M | re.S):
+        connections = body.split(" + ")[0]
+        nets[name.replace("\\", "")] = [(instance.replace("\\", ""), pin)
+                                         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
+    return nets
+
+
+def core_box(rows):
+    core_left, core_bottom = min(row[0] for row in rows), min(row[1] for row in rows)
+    core_width = max(row[0] + row[2] for row in rows) - core_left
+    ordered = sorted(rows, key=lambda row: row[1])
+    row_height = sorted({round(b[1] - a[1], 4) for a, b in zip(ordered, ordered[1:])})[0]
+    core_height = max(row[1] for row in rows) + row_height - core_bottom
+    return core_left, core_bottom, core_width, core_height
+
+
+def placed_area(components, cells):
+    area = 0.0
+    missing = []
+    for name, master, status, place in components:
+        if FILL.match(master) or cells.get(master, (0, ""))[1].startswith("CORE SPACER"):
+            continue
+        if master not in cells:
+            missing.append((name, master))
+            continue
+        area += cells[master][0]
+    return area, missing
 
 
 def read_chains(path):
@@ -91,10 +135,7 @@ def main():
 
     # Outline
     die_width, die_height = die[2] - die[0], die[3] - die[1]
-    core_left, core_bottom = min(row[0] for row in rows), min(row[1] for row in rows)
-    core_width = max(row[0] + row[2] for row in rows) - core_left
-    row_height = sorted({round(b[1] - a[1], 4) for a, b in zip(sorted(rows, key=lambda r: r[1]), sorted(rows, key=lambda r: r[1])[1:])})[0]
-    core_height = max(row[1] for row in rows) + row_height - core_bottom
+    core_left, core_bottom, core_width, core_height = core_box(rows)
     aspect = float(settings["aspect_ratio"])
     check(abs(die_width / die_height - aspect) < 0.005 * aspect,
           f"die {die_width:.3f} x {die_height:.3f} um is {aspect:g}:1 within 0.5%")
@@ -103,14 +144,9 @@ def main():
 
     # Utilization: every placed cell but fill and decap, taps included
     core_area = core_width * core_height
-    area = 0.0
-    for name, master, status in components:
-        if FILL.match(master) or cells.get(master, (0, ""))[1].startswith("CORE SPACER"):
-            continue
-        if master not in cells:
-            check(False, f"cell {master} of {name} is in no LEF")
-            continue
-        area += cells[master][0]
+    area, missing = placed_area(components, cells)
+    for name, master in missing:
+        check(False, f"cell {master} of {name} is in no LEF")
     target = float(settings["utilization"])
     allowance = float(settings["area_allowance"]) / core_area
     if args.stage == "floorplan":
@@ -161,8 +197,8 @@ def main():
     check(not above, f"no pin, wire or strap above M{top} {above}")
 
     # Scan chains
-    flops = {name.replace("\\", "") for name, master, status in components if master.startswith("SDFH")}
-    plain = [name for name, master, status in components if re.match(r"DFF[HL]Q", master)]
+    flops = {name.replace("\\", "") for name, master, status, place in components if master.startswith("SDFH")}
+    plain = [name for name, master, status, place in components if re.match(r"DFF[HL]Q", master)]
     check(not plain, f"every flop is a scan flop {plain[:3]}")
     if args.chains:
         chains = read_chains(args.chains)
