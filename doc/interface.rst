@@ -296,7 +296,8 @@ R0     Verdict    Value
 While ``out_valid`` is 0 every egress output holds its last value.
 ``out_verdict`` and ``out_redirect`` are zero after a main reset until the
 first packet leaves. ``out_handle`` and ``out_window`` are data qualified by
-``out_valid`` and are undefined before the first packet.
+``out_valid``, and are undefined from a main reset until the first packet
+after it leaves.
 
 6 Register map
 ==============
@@ -334,8 +335,8 @@ staging. A write to a ``_HI`` address of the same word, with the staged flag
 set, commits the high and staged low data together. A ``_HI`` write to any
 other word, or with the flag clear, ends with PSLVERR and changes nothing. Every
 ``_HI`` write clears the staged flag, whatever its outcome, and ``presetn``
-clears it. A ``_LO`` write that ends with PSLVERR (an address that is not
-mapped) changes nothing, the staged flag included.
+clears it. A write to an address that is not mapped, and every read, leave
+the staged flag and the staged word unchanged.
 
 A commit needs the main domain, and the APB slave inserts wait states until
 the main domain answers. It ends with PSLVERR, and changes nothing, in these
@@ -347,8 +348,8 @@ cases:
 - for ``INSN_HI``: the array is not drained, or ``in_valid`` is 1 at the edge
   at which the commit would apply.
 
-The array is drained when no packet accepted in the last ``ARRAY_LATENCY``
-edges remains in the chain. A packet accepted at any edge after the commit
+The array is drained from the ``ARRAY_LATENCY`` + 1st edge after the last
+accepted packet on; a commit at an earlier edge is refused. A packet accepted at any edge after the commit
 is applied sees the new word in every stage. Counter commits are accepted
 whenever the main domain is out of reset, also in live traffic.
 
@@ -368,7 +369,8 @@ when it belongs to counter v, and ends with PSLVERR when it belongs to
 another counter or nothing is frozen. The frozen word stays until the next
 ``COUNT_LO`` read or ``presetn``, so a 64-bit value read low word first is
 consistent across a carry. A ``COUNT_LO`` read that ends with PSLVERR, such
-as one during a main reset, leaves nothing frozen.
+as one during a main reset, leaves nothing frozen. Counter writes do not
+change the frozen word.
 
 A counter increments at the edge that samples ``out_valid`` = 1 at the egress
 register's output, and a counter write is compared with the increment at
@@ -418,7 +420,11 @@ the ``pclk`` domain. While it is low:
 - ``out_verdict`` and ``out_redirect`` become zero;
 - APB accesses that need the main domain end at once with PSLVERR; an access
   that was waiting for the main domain ends with PSLVERR;
-- ``MAIN_RESET`` reads 1 and ``RESET_SEEN`` is set.
+- ``MAIN_RESET`` reads 1 and ``RESET_SEEN`` is held at 1, so a write that
+  clears it has no effect until the reset ends.
+
+Accesses that need the main domain succeed again once ``MAIN_RESET`` reads 0;
+the host polls ``STATUS`` for it.
 
 The reset reaches the egress and the counters through the synchronizer and
 the reset pipeline, so packets already in the chain can still leave, and be

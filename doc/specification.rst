@@ -114,8 +114,38 @@ reset runs a reset pipeline along the spine. Each tile column takes its reset
 from one stage of it, and ``ingress_port``, ``drain_monitor`` and the commit
 logic are released from the last stage, after every tile.
 
-The first accepted edge after ``rst_n`` rises (``RESET_OPEN``) and the
-minimum reset lengths are stated in the interface specification, section 7.
+The pipeline has four column stages out along the spine and two stages back
+to its left end. With edge 0 the first rising edge of ``clk`` after ``rst_n``
+rises, the tile columns leave reset at edges 3 to 6 in a zero-delay
+simulation, and the ingress accepts its first packet at edge 8. The
+specification guarantees edge 9 (``RESET_OPEN``), one edge later, for the
+synchronizer's first flop sampling ``rst_n`` one edge late. The minimum reset
+lengths are stated in the interface specification, section 7.
+
+3.3 Configuration distribution
+------------------------------
+
+A commit is applied in the ``clk`` domain at edge c, when the array is
+drained and no packet enters at that edge. ``cfg_distribute`` carries the
+word and the stage strobes along the spine by column, so each tile's
+instruction bank is loaded before the first packet that can follow the
+commit reaches it. The edges are given in the table below, for a packet
+accepted at edge c + 1.
+
+====== ========================= ===========================
+Tile   Strobe sampled at edge    First packet enters at edge
+====== ========================= ===========================
+0      c + 1                     c + 2
+1      c + 2                     c + 10
+2      c + 3                     c + 18
+3      c + 4                     c + 26
+4      c + 4                     c + 35
+5      c + 3                     c + 43
+6      c + 2                     c + 51
+7      c + 1                     c + 59
+====== ========================= ===========================
+
+Tile 0 has one edge of margin, and every other tile more.
 
 4 Test
 ======

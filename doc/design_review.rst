@@ -1,0 +1,174 @@
+.. ======================================================================
+.. design_review.rst: faults found in the plan and what covers them
+.. ======================================================================
+
+==========================================
+Packet-Filter Stage Array: Design Review
+==========================================
+
+1 Method
+========
+
+The plan was read against the statement of work by engineers who had no part
+in it, with concrete cases worked through it step by step: ordinary traffic,
+limits, errors and mode changes, and the budgets recomputed. Each fault below
+was shown by its failing case. The plan was then fixed, and the specification
+holds the fixed rules. Runs named in the last column are the testbench runs
+(``+test=NAME``) of the tile bench and the array bench, or flow runs.
+
+2 Findings
+==========
+
+The findings on the first plan, with their fixes, are given in the table
+below. Severity is high where the case loses packets, program or timing
+closure, and medium where it gives a wrong or unobservable result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One packet and then idle cycles: a valid bit gated with its own rank
+       holds 1, every later rank reloads the packet, and ``out_valid`` stays
+       high from cycle 67 on.
+     - high
+     - Valid bits are flops on the free-running clock with a synchronous
+       reset; only payloads are gated, by the valid bit of the rank before.
+     - array ``program`` (one packet, 200 idle cycles, one pulse, counter 1)
+   * - 2
+     - A synchronous reset behind a closed clock gate: instruction words and
+       counters keep their power-up contents.
+     - high
+     - A gated bank that holds reset state takes reset into its gate enable.
+     - array ``program`` (no programming after reset) and the four-state
+       reset simulation
+   * - 3
+     - The ingress opens while the tiles are still in reset, so an accepted
+       packet is cleared in tile 0.
+     - medium
+     - Ingress, drain monitor and commit are released from the last stage of
+       the reset pipeline; the first accepted edge is specified.
+     - array ``reset_open``
+   * - 4
+     - The first APB transfer after ``presetn`` completes without action or
+       never completes.
+     - medium
+     - ``apb_ready`` is low in reset; a transfer first seen in its access
+       phase is served.
+     - array ``reset_open`` and ``reset_sweep``
+   * - 5
+     - One staging register for every split write: interleaved halves of two
+       stages commit a mixed word.
+     - medium
+     - Staged low word and frozen high word carry address and valid flag;
+       a mismatch ends with PSLVERR.
+     - array ``registers``
+   * - 6
+     - Counter high words cannot be reached in simulation (2^32 packets).
+     - medium
+     - Counter words can be written; a write meeting an increment loads the
+       written value.
+     - array ``counters``
+   * - 7
+     - The host cannot see that a main reset erased the program.
+     - medium
+     - ``STATUS`` in the ``pclk`` domain with ``MAIN_RESET`` and the sticky
+       ``RESET_SEEN``.
+     - array ``reset_traffic``
+   * - 8
+     - be64 in the 32-bit class is zero-extended to 0x0000000055667788.
+     - medium
+     - Width from the immediate; END is exempt from zero-extension.
+     - tile ``byteswap``, array ``program``
+   * - 9
+     - Verdict and redirect are unknown from reset to the first egress.
+     - medium
+     - Both reset to zero; handle and window are qualified by ``out_valid``.
+     - four-state reset simulation
+   * - 10
+     - Tile port budgets of about 400 ps each way let both tiles pass alone
+       while the 250 um hop between them fails.
+     - high
+     - 700 ps on ``out_`` and 500 ps on ``in_`` cover 911 ps plus spine and
+       skew.
+     - flat timing at the top's first global route (not yet run)
+   * - 11
+     - The configuration broadcast cannot cross the spine in one cycle.
+     - high
+     - ``cfg_distribute`` and the tile resets are registered along the spine,
+       each depth below the packet's arrival.
+     - array ``program`` (commit then a packet at once); flat timing (not yet
+       run)
+   * - 12
+     - A grid sized on the die-average density reads about 3.1% under the
+       tile rows.
+     - high
+     - Top grid sized for 2.5 W/mm2 over the tile rows; split 0.3% tile and
+       2.1% top.
+     - IR on the top's floorplan grid (not yet run)
+   * - 13
+     - Top sign-off runs out of memory on the merged GDS.
+     - medium
+     - Peak memory measured on the tile and projected; top groups run apart.
+     - tile sign-off memory record (not yet run)
+   * - 14
+     - An outline sized from synthesis area ends near 57 to 64% utilization.
+     - medium
+     - Utilization counts every placed cell but fill and decap; the outline
+       is fixed at RTL freeze from the first full pass.
+     - floorplan check on the placed tile
+
+3 Later findings
+================
+
+The findings of a second reading of the plan, and of the specification's
+own writing, are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A compare with a failing guard: p1 = 1, p0 = 0, "set p1 if R2 = 5"
+       guarded by p0, then "R0 = 1" guarded by p1. One reading keeps p1 and
+       drops the packet, the other clears p1.
+     - high
+     - The forms are specified with g = guard, c = condition: set g AND c,
+       and-into Pn AND g AND c, or-into Pn OR (g AND c).
+     - tile ``guard``, array ``compare``
+   * - 16
+     - A main reset wholly inside an APB reset leaves ``RESET_SEEN`` clear,
+       so the host keeps a lost program.
+     - high
+     - ``presetn`` sets ``RESET_SEEN``; one means the program must be
+       reloaded.
+     - array ``reset_traffic``
+   * - 17
+     - The first accepted cycle after ``rst_n`` moves by one when the
+       synchronizer samples late, and the lost packet has no ready signal.
+     - medium
+     - ``RESET_OPEN`` is the latest opening, one edge after the zero-delay
+       opening; ``in_valid`` must be low before it.
+     - array ``reset_open`` (accepts at ``RESET_OPEN`` - 1, refuses earlier)
+   * - 18
+     - A counter clear in live traffic read as a commit that needs a drained
+       array is refused for as long as traffic runs.
+     - medium
+     - The drained rule applies to instruction words only.
+     - array ``counters``
+   * - 19
+     - eBPF's word has no room for a guard beside a 16-bit offset and a
+       32-bit immediate.
+     - medium
+     - The offset is 11 bits, which reaches every window byte.
+     - tile ``access`` (offsets at both ends of the range)
