@@ -79,7 +79,7 @@ closure, and medium where it gives a wrong or unobservable result.
      - medium
      - ``STATUS`` in the ``pclk`` domain with ``MAIN_RESET`` and the sticky
        ``RESET_SEEN``.
-     - array ``reset_traffic``
+     - array ``reset_traffic`` and ``registers``
    * - 8
      - be64 in the 32-bit class is zero-extended to 0x0000000055667788.
      - medium

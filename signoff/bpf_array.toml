@@ -11,6 +11,16 @@ def   = "build/bpf_array/6_final.def"
 gds   = "build/bpf_array/6_final.gds"
 
 # ----------------------------------------------------------------------
+# Hardened tile
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "bpf_tile"
+lef  = "build/bpf_tile/views/bpf_tile.lef"
+gds  = "build/bpf_tile/6_final.gds"
+lib  = { slow = "build/bpf_tile/views/bpf_tile_ss.lib", typical = "build/bpf_tile/views/bpf_tile_tt.lib", fast = "build/bpf_tile/views/bpf_tile_ff.lib" }
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

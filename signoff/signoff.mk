@@ -12,7 +12,7 @@ FUNCTION := lock,design,bench,mutants
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: ci-function ci-layout ci-early xcheck
+test: ci-function ci-layout ci-early xcheck scan-tile targets-tile
 	@echo "CI: every check passed"
 
 # Specification, bench and mutants of each level
@@ -39,7 +39,10 @@ ci-early: place-tile synth-array
 # Sign-off
 # ----------------------------------------------------------------------
 
-signoff: signoff-tile signoff-array
+# The project's own checks follow the sign-off runs, whose reports the
+# target check reads.
+signoff: signoff-tile signoff-array xcheck scan-tile
+	$(MAKE) targets
 
 signoff-tile:
 	signoff run signoff/bpf_tile.toml -j $(THREADS)
