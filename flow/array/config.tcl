@@ -1,0 +1,90 @@
+# ======================================================================
+# config.tcl: layout settings of the filter array top
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Kit and libraries
+# ----------------------------------------------------------------------
+
+set design_name       bpf_array
+set tile_master       bpf_tile
+set site_name         asap7sc7p5t
+set vt_flavors        {R L}
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set min_signal_layer  M2
+set max_signal_layer  M7
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The spine carries one horizontal track a bit on M4 and M6 for each pin
+# on the tile's long edge, at spine_track_use of those layers' tracks.
+set spine_layers      {M4 M6}
+set spine_track_use   0.70
+set channel_width     10.800
+set left_end_width    27.000
+set edge_margin       2.160
+set tile_halo_x       5.400
+set tile_halo_y       1.080
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set left_pin_layers   {M4 M6}
+set pin_length        0.288
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# The bumps alternate VDD and VSS on a square grid, so each rail has one
+# bump per 2 x bump_pitch^2. M8 and M9 carry supply only.
+set bump_pitch        50.0
+set bump_size         16.0
+set bump_origin       {25.0 25.0}
+set power_density     2.5
+set supply_voltage    0.63
+set ir_share_pct      2.1
+set rail_width        0.018
+set m7_width          0.544
+set m7_spacing        4.856
+set m7_pitch          10.800
+set m7_offset         2.700
+set mesh_width        1.600
+set mesh_pitch        10.000
+set m6_m7_cut_pitch   0.078
+set m8_m9_cut_pitch   0.114
+set m8_resistance     0.010
+set m9_resistance     0.010
+
+# ----------------------------------------------------------------------
+# Placement and clock tree
+# ----------------------------------------------------------------------
+
+# The tile's own tree delay is an assumption until its timing view exists.
+set place_density     0.45
+set place_seed        1
+set hop_repeater      BUFx12f_ASAP7_75t_R
+set hop_repeat_um     60
+set hop_repeat_share  0.30
+set hop_repeat_depth  3.0
+set tile_insertion_ps 200
+set cts_root_buffer   BUFx16f_ASAP7_75t_R
+set cts_buffers       {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set cts_max_skew      60
+set setup_margin      10
+set hold_margin       10
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set route_time_limit  5400
+set fill_cells        {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                       DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                       DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

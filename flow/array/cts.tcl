@@ -1,0 +1,81 @@
+# ======================================================================
+# cts.tcl: top clock trees balanced against the tiles' insertion
+# ======================================================================
+
+source flow/common/setup.tcl
+source flow/common/path_report.tcl
+read_liberty $::env(FLOW_TILE_LIB)
+open_stage 3_place
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The tile's view states its own insertion delay on its clk pin, and the
+# tree builder delays the top's registers to match it. It ignores that of
+# the stand-in view, and then balances the tile pins with the registers.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup > $report_dir/4_1_cts_tree.rpt
+report_clock_skew -hold >> $report_dir/4_1_cts_tree.rpt
+report_clock_latency -include_internal_latency >> $report_dir/4_1_cts_tree.rpt
+
+# Arrival at each tile's clk pin, and the latest and earliest at the
+# top's own registers on clk
+set out [open $report_dir/4_1_cts_tree.rpt a]
+puts $out "\nclk arrival at the tile pins, ps:"
+foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $tile_master"] -filter "name == clk"] {
+  puts $out [format "  %-28s %7.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+set latest 0.0
+set earliest 1e9
+foreach cell [all_registers -clock clk -edge_triggered] {
+  if {[get_property $cell ref_name] eq $tile_master} { continue }
+  set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} { continue }
+  set latest [expr {max($latest, $arrival)}]
+  set earliest [expr {min($earliest, $arrival)}]
+}
+puts $out [format "top registers on clk: earliest %.1f ps, latest %.1f ps" $earliest $latest]
+close $out
+save_stage 4_1_cts_tree
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+improve_placement
+global_connect
+check_placement -verbose
+save_stage 4_cts
+write_verilog $build_dir/4_cts.v
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $report_dir/4_cts.rpt
+report_design_area > $report
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+report_paths_by_bank $report_dir/4_cts.paths 200
