@@ -15,6 +15,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include flow/array/array.mk
 -include scripts/scripts.mk
+-include scripts/flat_timing.mk
 -include signoff/signoff.mk
 
 clean:
