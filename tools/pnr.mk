@@ -4,6 +4,13 @@
 
 PNR_THREADS ?= 8
 
+# Tree limits in ps at SS on estimated wires. Typical edges come out about
+# a fifth faster, which keeps the routed tree under the 60 ps limit on
+# clock pins at TT. The skew bound stops the builder from spending skew on
+# timing.
+PNR_CTS_OPTIONS := -max_slew 50 -max_skew 30
+export PNR_CTS_OPTIONS
+
 # pnr_run SCRIPT LOG
 pnr_run = laypnr -threads $(PNR_THREADS) -no_init -log $(2) -exit $(1) > /dev/null
 
