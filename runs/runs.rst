@@ -21,4 +21,9 @@ synth-trial-1      62c0d12  synthesis    +8 (est.) 0        \-      \-        \-
 synth-tile         62c0d12  synthesis    +7 (est.) 0        \-      \-        \-     3,799.9      synthesis.rst
 synth-trial-3      62c0d12  synthesis    +1 (est.) 0        \-      \-        \-     4,895.5      synthesis.rst
 tile-place-1       087151a  placement    +54.8     0        \-      0         \-     4,580        tile_place_1.rst
+tile-route-1       521c46b  sign-off     +32.5     0        +2.4    0         0      5,118        tile_route_1.rst
+tile-route-2       521c46b  sign-off     +32.5     0        +6.0    0         0      5,149        tile_route_2.rst
+top-grid-1         521c46b  power grid   \-        \-       \-      \-        \-     \-           top_grid_1.rst
+top-route-1        521c46b  routing      +113.2    0        +18.8   0         0      1,611        top_route_1.rst
+top-route-2        521c46b  routing      -171.5    -517     +12.6   0         287    3,004        top_route_2.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================

@@ -4,7 +4,7 @@
 
 CI_OUT   := $(BUILD)/ci
 LEVELS   := bpf_tile bpf_array
-FUNCTION := lock,design,bench,mutants
+FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test ci-function ci-layout ci-early signoff signoff-tile signoff-array
 
@@ -44,8 +44,15 @@ ci-early: place-tile synth-array
 signoff: signoff-tile signoff-array xcheck scan-tile
 	$(MAKE) targets
 
-signoff-tile:
+signoff-tile: route-tile views-tile
 	signoff run signoff/bpf_tile.toml -j $(THREADS)
 
-signoff-array: signoff-tile
-	signoff run signoff/bpf_array.toml -j $(THREADS)
+# The top's groups run apart, the decks last and alone, because the top's
+# whole run is projected at about 89 GB (runs/tile_route_2.rst).
+ARRAY_GROUPS := function logic timing layout project decks
+
+signoff-array: signoff-tile gds-array
+	@for group in $(ARRAY_GROUPS); do \
+	  signoff run signoff/bpf_array.toml --only $$group -j $(THREADS) \
+	    --out $(BUILD)/signoff/bpf_array.$$group || exit 1; \
+	done
