@@ -26,4 +26,6 @@ tile-route-2       521c46b  sign-off     +32.5     0        +6.0    0         0 
 top-grid-1         521c46b  power grid   \-        \-       \-      \-        \-     \-           top_grid_1.rst
 top-route-1        521c46b  routing      +113.2    0        +18.8   0         0      1,611        top_route_1.rst
 top-route-2        521c46b  routing      -171.5    -517     +12.6   0         287    3,004        top_route_2.rst
+tile-signoff-1     500b42a  sign-off     +32.5     0        +6.0    0         0      5,148.8      tile_signoff_1.rst
+flat-timing-1      9ebebf6  flat timing  +16.8     0        -17.0   \-        \-     \-           flat_timing_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
