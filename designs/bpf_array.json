@@ -75,7 +75,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bpf_model.sv",
-  "macros": [],
+  "macros": [
+    "bpf_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
