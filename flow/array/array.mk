@@ -15,19 +15,22 @@ ARRAY_THREADS ?= 4
 # the clock insertion delay.
 TILE_VIEWS := $(BUILD)/bpf_tile/views
 ifneq ($(wildcard $(TILE_VIEWS)/bpf_tile.lef),)
-TILE_LEF ?= $(TILE_VIEWS)/bpf_tile.lef
-TILE_LIB ?= $(TILE_VIEWS)/bpf_tile_ss.lib
+TILE_LEF      ?= $(TILE_VIEWS)/bpf_tile.lef
+TILE_LIB      ?= $(TILE_VIEWS)/bpf_tile_ss.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/bpf_tile_ff.lib
 else
-TILE_LEF ?= $(ARRAY_BUILD)/bpf_tile.lef
-TILE_LIB ?= $(ARRAY_BUILD)/bpf_tile_clock.lib
+TILE_LEF      ?= $(ARRAY_BUILD)/bpf_tile.lef
+TILE_LIB      ?= $(ARRAY_BUILD)/bpf_tile_clock.lib
+TILE_LIB_FAST ?= $(TILE_LIB)
 endif
 TILE_DB  := $(BUILD)/bpf_tile/3_place.odb
 
 ARRAY_ENV := FLOW_CONFIG=$(ARRAY_CONFIG) FLOW_BUILD=$(ARRAY_BUILD) FLOW_NETLIST=$(ARRAY_NETLIST) \
              FLOW_SDC=$(ARRAY_SDC) FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_TILE_LEF=$(TILE_LEF) \
-             FLOW_TILE_LIB=$(TILE_LIB)
+             FLOW_TILE_LIB=$(TILE_LIB) FLOW_TILE_LIB_FAST=$(TILE_LIB_FAST)
 
-ARRAY_COMMON := flow/common/setup.tcl $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
+ARRAY_COMMON  := flow/common/setup.tcl $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
+ARRAY_CORNERS := flow/common/corners.tcl flow/array/corners.tcl $(TILE_LIB_FAST)
 
 .PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array gds-array final-array
 
@@ -59,10 +62,11 @@ $(ARRAY_BUILD)/bpf_tile_clock.lib: $(ARRAY_BUILD)/bpf_tile.lef $(ARRAY_CONFIG) s
 	python3 scripts/tile_clock_view.py $< $@ --config $(ARRAY_CONFIG)
 
 $(eval $(call array_stage,2_1_floorplan,flow/array/floorplan.tcl,$(ARRAY_COMMON) $(ARRAY_NETLIST) $(TILE_LEF)))
-$(eval $(call array_stage,2_floorplan,flow/array/pdn.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/2_1_floorplan.odb))
-$(eval $(call array_stage,3_place,flow/array/place.tcl,$(ARRAY_COMMON) flow/common/path_report.tcl $(ARRAY_BUILD)/2_floorplan.odb))
-$(eval $(call array_stage,4_cts,flow/array/cts.tcl,$(ARRAY_COMMON) flow/common/path_report.tcl $(ARRAY_BUILD)/3_place.odb))
-$(eval $(call array_stage,5_1_grt,flow/array/global_route.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/4_cts.odb))
+$(eval $(call array_stage,2_2_scan_swap,flow/array/scan_swap.tcl,$(ARRAY_COMMON) flow/common/scan.tcl $(ARRAY_BUILD)/2_1_floorplan.odb))
+$(eval $(call array_stage,2_floorplan,flow/array/pdn.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/2_2_scan_swap.odb))
+$(eval $(call array_stage,3_place,flow/array/place.tcl,$(ARRAY_COMMON) flow/common/path_report.tcl flow/common/scan.tcl $(ARRAY_BUILD)/2_floorplan.odb))
+$(eval $(call array_stage,4_cts,flow/array/cts.tcl,$(ARRAY_COMMON) $(ARRAY_CORNERS) flow/common/path_report.tcl $(ARRAY_BUILD)/3_place.odb))
+$(eval $(call array_stage,5_1_grt,flow/array/global_route.tcl,$(ARRAY_COMMON) $(ARRAY_CORNERS) $(ARRAY_BUILD)/4_cts.odb))
 $(eval $(call array_stage,5_2_route,flow/array/route.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/5_1_grt.odb))
 $(eval $(call array_stage,6_final,flow/array/final.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/5_2_route.odb))
 
@@ -77,6 +81,9 @@ floorplan-array: $(ARRAY_BUILD)/2_floorplan.odb
 
 place-array: $(ARRAY_BUILD)/3_place.odb
 	@head -5 $(ARRAY_BUILD)/reports/3_place.rpt
+	@cat $(ARRAY_BUILD)/reports/3_2_scan_stitch.rpt
+
+$(ARRAY_BUILD)/scan_chains.txt: $(ARRAY_BUILD)/3_place.odb ;
 
 cts-array: $(ARRAY_BUILD)/4_cts.odb
 

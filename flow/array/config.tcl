@@ -62,6 +62,23 @@ set m8_resistance     0.010
 set m9_resistance     0.010
 
 # ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Chains by clock port, each a list of scan port indices. The tiles'
+# chains take ports 0 to 191. No chain may end on the first stage of a
+# synchronizer, because its output port would then be a second load on
+# the stage and fail the crossing check.
+set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_ports  {clk {192 193 194 195 196 197 198 199} pclk {200}}
+set chain_max         400
+set sync_first_stage  {*.meta$*}
+set scan_out_buffer   BUFx2_ASAP7_75t_R
+
+# scan_en buffer and fanout of each tree level, from the flops up
+set scan_en_levels    {BUFx4_ASAP7_75t_R 24 BUFx8_ASAP7_75t_R 6}
+
+# ----------------------------------------------------------------------
 # Placement and clock tree
 # ----------------------------------------------------------------------
 

@@ -4,8 +4,8 @@
 
 source flow/common/setup.tcl
 source flow/common/path_report.tcl
-read_liberty $::env(FLOW_TILE_LIB)
-open_stage 3_place
+source flow/array/corners.tcl
+open_array_stage 3_place
 
 # ----------------------------------------------------------------------
 # Clock tree

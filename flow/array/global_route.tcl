@@ -3,12 +3,10 @@
 # ======================================================================
 
 source flow/common/setup.tcl
-read_liberty $::env(FLOW_TILE_LIB)
+source flow/array/corners.tcl
 
 # Port budgets count from the mean arrival of the built tree
-set ::clock_tree_built 1
-open_stage 4_cts
-set_propagated_clock [all_clocks]
+open_array_stage 4_cts 1
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -4,7 +4,7 @@
 
 source flow/common/setup.tcl
 read_liberty $::env(FLOW_TILE_LIB)
-open_stage 2_1_floorplan
+open_stage 2_2_scan_swap
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

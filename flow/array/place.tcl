@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/common/path_report.tcl
+source flow/common/scan.tcl
 read_liberty $::env(FLOW_TILE_LIB)
 open_stage 2_floorplan
 
@@ -115,6 +116,70 @@ report_tns >> $report_dir/3_1_global_place.rpt
 save_stage 3_1_global_place
 
 # ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set flops_by_clock [scan_flops_by_clock $block]
+
+set unplanned [lmap clock [dict keys $flops_by_clock] {
+  if {[dict exists $scan_chain_ports $clock]} continue
+  set clock
+}]
+if {[llength $unplanned] > 0} {
+  error "scan flops on clocks without chains: $unplanned"
+}
+
+# A chain that would end on a synchronizer's first stage takes its last
+# other flop to the end instead.
+set chains {}
+dict for {clock ports} $scan_chain_ports {
+  set flops [dict get $flops_by_clock $clock]
+  set length [expr {int(ceil([llength $flops] / double([llength $ports])))}]
+  if {$length > $chain_max} {
+    error "clock $clock needs chains of $length flops, over $chain_max"
+  }
+  foreach port $ports order [scan_bands $flops [llength $ports]] {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {![string match $sync_first_stage [[lindex $order $index 0] getName]]} { break }
+    }
+    if {$index < 0} {
+      error "chain $port holds only synchronizer first stages"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    lappend chains $port $clock $order
+  }
+}
+
+foreach {port clock flops} $chains {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  if {$net != "NULL" && [llength [$net getITerms]] > 0} {
+    error "scan_in\[$port\] already drives [llength [$net getITerms]] pins"
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
+set report [open $report_dir/3_2_scan_stitch.rpt w]
+puts $report [format "%-6s %-8s %7s %10s  %s" chain clock flops wire_um last_flop]
+foreach {port clock flops} $chains {
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+  set in_box  [[lindex [[$block findBTerm "scan_in\[$port\]"] getBPins] 0] getBBox]
+  set start [list $core_lx [expr {[$in_box yCenter] / double($dbu)}]]
+  set wire [scan_stitch $block $port $flops $buffer_master [list [$core xMin] [$pin_box yCenter]] $start]
+  puts $report [format "%-6d %-8s %7d %10.1f  %s" $port $clock [llength $flops] $wire \
+    [[lindex $flops end 0] getName]]
+}
+close $report
+scan_write_chains $build_dir/scan_chains.txt $design_name $chains
+
+set tree_buffers [scan_enable_build $block $scan_en_levels]
+puts "scan_en tree buffers: $tree_buffers"
+
+global_connect
+save_stage 3_2_scan_stitch
+
+# ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
 
@@ -138,6 +203,10 @@ report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 report_paths_by_bank $report_dir/3_place.paths 200
+
+set out [open $report a]
+puts $out [scan_enable_tree $block]
+close $out
 
 # Cells by region: left end, spine, right end of the spine
 set tile_left  {}
