@@ -51,7 +51,12 @@ if {$timing_mode eq "shift"} {
 if {![info exists ::env(TIMING_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+
+# Each out_ pin drives a whole hop of the spine with no repeater, up to
+# 250 um of M4 at 0.1894 fF/um (47.4 fF) and the next tile's in_ pin (up
+# to 1.2 fF in its view).
+set_load 48.6 [get_ports out_*]
+set_load 5    [get_ports scan_out*]
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
@@ -68,14 +73,15 @@ set outside [at_mean_arrival clk]
 # Snapshot chain, configuration and reset
 # Input and output budgets add up to a whole hop between neighbouring
 # tiles (911 ps, up to about 250 ps of spine wire, 40 ps of skew), so a
-# hop closes whenever both tiles close alone. The -30 ps output minimum
-# keeps each output steady 30 ps past the edge, which with the 10 ps hold
-# uncertainty covers the skew between tiles.
+# hop closes whenever both tiles close alone. The -15 ps output minimum
+# keeps each output steady 15 ps past the edge. With the 10 ps hold
+# uncertainty and the hop wire, which takes at least 24 ps at FF (180 um
+# of M7), that covers the 40 ps of skew between tiles.
 set chain_inputs [get_ports {in_* cfg_* rst_n}]
 set_input_delay  {*}$outside -max 500 $chain_inputs
 set_input_delay  {*}$outside -min 0   $chain_inputs
 set_output_delay {*}$outside -max 700 [get_ports out_*]
-set_output_delay {*}$outside -min -30 [get_ports out_*]
+set_output_delay {*}$outside -min -15 [get_ports out_*]
 
 # Scan
 # Each scan port gets 40% of the period, which leaves the array 30% for its

@@ -241,6 +241,16 @@ and 411 ps from the pins into the first rank. The configuration and reset
 inputs are registered along the spine and get the same input budget. Flat
 timing across both levels is checked by a project script.
 
+Each ``out_`` pin drives a whole hop with no repeater at the top, so the
+tile's SDC loads it with 48.6 fF: 250 um of M4 at 0.1894 fF/um (47.4 fF, the
+highest capacitance per um of the routing layers) and 1.2 fF for the next
+tile's ``in_`` pin. The floorplan puts a BUFx12f buffer at every ``out_`` pin
+and a BUFx2 buffer at every ``in_`` pin, so each pin has one strong driver or
+one light load. The output minimum is -15 ps: with the 10 ps hold uncertainty
+and at least 24 ps of hop wire at FF (180 um of M7, the layer of least
+delay), it covers 40 ps of clock skew between tiles, which the top's clock
+tree must therefore keep.
+
 8 Size
 ======
 

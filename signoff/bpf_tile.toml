@@ -52,7 +52,7 @@ name      = "out_*"
 modes     = ["func", "shift"]
 output_ns = [0.0, 0.700]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 48.6                  # a whole hop of spine wire and the next tile's pin
 
 [[timing.port]]
 name       = "scan_*"

@@ -38,6 +38,14 @@ set pins_per_um       17.5
 set pin_length        0.288
 set pin_clearance     0.050
 
+# Buffers of the hop ports, packed into the rows under the north edge.
+# The output buffers start 10 rows down, over the last M6 strap pair,
+# because in the top rows their current dropped the supply by 0.41%.
+set hop_input_buffer     BUFx2_ASAP7_75t_R
+set hop_output_buffer    BUFx12f_ASAP7_75t_R
+set hop_buffer_rows      16
+set hop_output_first_row 10
+
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------

@@ -196,4 +196,106 @@ close $report
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# ----------------------------------------------------------------------
+# Hop port buffers
+# ----------------------------------------------------------------------
+
+# Every in_ and out_ pin gets a buffer of its own near it, packed into
+# the rows under the north edge and held FIRM, so that placement and
+# repair leave each pin with one strong driver or one light load. The
+# port net is kept from repair, which would otherwise buffer it again.
+set top_rows [lrange [lsort -command {apply {{a b} {
+  expr {[lindex [$b getOrigin] 1] - [lindex [$a getOrigin] 1]}
+}}} [$block getRows]] 0 [expr {$hop_output_first_row + $hop_buffer_rows - 1}]]
+set row_count [llength $top_rows]
+
+set row_index 0
+foreach row $top_rows {
+  set row_y($row_index)      [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  set row_orient($row_index) [$row getOrient]
+  set row_cursor($row_index) $core_lx
+  set row_taken($row_index)  {}
+  incr row_index
+}
+
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { continue }
+  set box [$inst getBBox]
+  set inst_y [expr {[$box yMin] / double($dbu)}]
+  for {set index 0} {$index < $row_count} {incr index} {
+    if {abs($inst_y - $row_y($index)) < 0.001} {
+      lappend row_taken($index) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+  }
+}
+for {set index 0} {$index < $row_count} {incr index} {
+  set row_taken($index) [lsort -real -index 0 $row_taken($index)]
+}
+
+set hop_ports {}
+foreach bterm [$block getBTerms] {
+  if {![string match in_* [$bterm getName]] && ![string match out_* [$bterm getName]]} { continue }
+  set box [$bterm getBBox]
+  lappend hop_ports [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] $bterm]
+}
+set hop_ports [lsort -real -index 0 $hop_ports]
+
+# First free site at or after x in a row, past the taps and end caps
+proc free_site {index x width} {
+  global row_taken row_cursor core_lx core_ux site_width
+  set x [expr {max($x, $row_cursor($index))}]
+  set x [expr {$core_lx + ceil(($x - $core_lx) / $site_width - 1e-6) * $site_width}]
+  foreach range $row_taken($index) {
+    lassign $range start end
+    if {$x < $end - 1e-6 && $x + $width > $start + 1e-6} {
+      set x [expr {$core_lx + ceil(($end - $core_lx) / $site_width - 1e-6) * $site_width}]
+    }
+  }
+  if {$x + $width > $core_ux + 1e-6} { return {} }
+  return $x
+}
+
+set hop_buffers 0
+set buffer_reach 0.0
+foreach entry $hop_ports {
+  lassign $entry pin_x bterm
+  set port [$bterm getName]
+  if {[string match in_* $port]} {
+    set cell $hop_input_buffer
+    set prefix hop_in
+    set first_row 0
+  } else {
+    set cell $hop_output_buffer
+    set prefix hop_out
+    set first_row $hop_output_first_row
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set width [expr {[$master getWidth] / double($dbu)}]
+
+  set best {}
+  for {set index $first_row} {$index < $first_row + $hop_buffer_rows} {incr index} {
+    set x [free_site $index [expr {$pin_x - $width / 2.0}] $width]
+    if {$x eq {}} { continue }
+    set cost [expr {abs($x + $width / 2.0 - $pin_x) + ($index - $first_row) * $row_height}]
+    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $index $x] }
+  }
+  if {$best eq {}} { error "no room for the buffer of $port" }
+  lassign $best cost index x
+
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell \
+    -buffer_name ${prefix} -net_name ${prefix}_net]
+  set name [get_full_name $buffer]
+  place_inst -name $name -location [list $x $row_y($index)] -orientation $row_orient($index) -status FIRM
+  [$block findInst $name] setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  set row_cursor($index) [expr {$x + $width}]
+  set buffer_reach [expr {max($buffer_reach, abs($x + $width / 2.0 - $pin_x) + ($index + 1) * $row_height)}]
+  incr hop_buffers
+}
+
+set report [open $report_dir/2_1_floorplan.rpt a]
+puts $report [format "%-22s %d" hop_port_buffers $hop_buffers]
+puts $report [format "%-22s %.3f" hop_buffer_reach_um $buffer_reach]
+close $report
+
 save_stage 2_1_floorplan
