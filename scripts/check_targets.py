@@ -22,6 +22,7 @@ UTILIZATION_PCT = 52.0
 SLVT_SHARE_PCT  = 25.0
 CHAIN_FLOPS     = 400
 CHANNEL_UM      = 12.0
+TILES           = 8
 IR_DROP_PCT     = 3.0
 IR_POWER_FACTOR = 1.25
 
@@ -130,14 +131,15 @@ def clock_roots(def_path, cells):
     return {name: root_of(pin_net.get((name, "CLK"))) for name, master in masters.items() if master.startswith("SDFH")}
 
 
-def scan_targets(results, def_path, chains_path, cells, prefix):
+def scan_targets(results, def_path, chains_path, cells, prefix, block_chains=0):
     chains = results.measure(f"{prefix}_scan_chains", "= ports", lambda: need(read_chains(chains_path), f"no chain in {chains_path}"))
     if chains is None:
         return
 
-    # Count against the scan ports
+    # Count against the scan ports, less those that the blocks' own chains
+    # take straight to die pins
     ports = results.measure(f"{prefix}_scan_chains", "= ports",
-                            lambda: len([name for name in read_layout(def_path)[3] if name.startswith("scan_in[")]))
+                            lambda: len([name for name in read_layout(def_path)[3] if name.startswith("scan_in[")]) - block_chains)
     if ports is not None:
         results.line(f"{prefix}_scan_chains", len(chains), f"= {ports} ports", len(chains) == ports and ports > 0)
 
@@ -268,7 +270,8 @@ def main():
 
     # Top
     if args.top_def and args.top_chains:
-        scan_targets(results, args.top_def, args.top_chains, cells, "top")
+        tile_chains = results.measure("top_scan_chains", "= ports", lambda: len(need(read_chains(args.tile_chains), "no tile chain")))
+        scan_targets(results, args.top_def, args.top_chains, cells, "top", TILES * (tile_chains or 0))
     else:
         results.not_run("top_scan_chains", f"<= {CHAIN_FLOPS}", "no top DEF and chain list")
 
