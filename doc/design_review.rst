@@ -121,7 +121,7 @@ closure, and medium where it gives a wrong or unobservable result.
      - medium
      - Utilization counts every placed cell but fill and decap; the outline
        is fixed at RTL freeze from the first full pass.
-     - floorplan check on the placed tile
+     - the outline grown from the first full pass (run tile-outline-1): 51.7% signed off
 
 3 Later findings
 ================

@@ -174,11 +174,15 @@ south edge. The flop ranks are full-width bands in pin bit order, so the
 snapshot runs out from the pin edge through the packet-access stage and
 returns through the ALU stages to the output rank at the pin edge.
 
-Utilization counts every placed cell but fill and decap. The first estimate
-is 4,500 um2 of cells and about 400 um2 of port buffers, hold buffers, taps
-and clock tree, so the core is 4,900 / 0.52 = 9,420 um2, or about
-168 x 56 um at 3:1. The outline is fixed at RTL freeze from the first full
-pass's placed area.
+Utilization counts every placed cell but fill and decap. The plan's first
+estimate was 4,500 um2 of cells and about 400 um2 of port buffers, hold
+buffers, taps and clock tree, a core of 4,900 / 0.52 = 9,420 um2. The first
+full pass measured 4,396 um2 of netlist (flops counted as scan flops) and
+5,329 um2 of cells and taps in the signed-off layout, which holds 1,842 hop
+port buffers and about 4,800 hold buffers for the scan chains. The outline
+is therefore sized for 4,396 + 933 um2 at 52%: a core of 175.77 x 58.59 um
+(10,298 um2) in a die of 179.01 x 59.67 um, on the kit's row and site grid.
+This is the outline to be fixed at RTL freeze.
 
 5.2 Top
 -------
@@ -209,13 +213,13 @@ share of 3% / 1.25 = 2.4%. The drops of the two levels add, and the tiles
 hold nearly all the flip-flops on half the die, so the tile rows run at about
 2.5 W/mm2. The shares are given in the table below.
 
-======== ================ =========================
-Level    Share at workload At 1.25 x workload
-======== ================ =========================
-tile     0.3%             0.375%
-top      2.1%             2.625%
-sum      2.4%             3.0%
-======== ================ =========================
+======== ================== =========================
+Level    Share at workload  At 1.25 x workload
+======== ================== =========================
+tile     0.3%               0.375%
+top      2.1%               2.625%
+sum      2.4%               3.0%
+======== ================== =========================
 
 In the checkerboard each rail has one bump per 5,000 um2. The top grid is
 sized at floorplan for 2.5 W/mm2 over the tile rows with that bump density,
@@ -258,10 +262,10 @@ The estimates to compare with the first synthesis are given in the table
 below. ``ALU_STAGES`` is then set within 1 to 3 to bring the tile nearest
 27,000 cells.
 
-============================== ============ ============
-Level                          Cells        Flip-flops
-============================== ============ ============
-``bpf_tile``, ALU_STAGES = 2   about 25,000 about 8,000
-``bpf_array`` own logic        about 4,000  about 2,200
-whole array                    about 205,000 about 66,000
-============================== ============ ============
+============================== ============== ============
+Level                          Cells          Flip-flops
+============================== ============== ============
+``bpf_tile``, ALU_STAGES = 2   about 25,000   about 8,000
+``bpf_array`` own logic        about 4,000    about 2,200
+whole array                    about 205,000  about 66,000
+============================== ============== ============

@@ -91,7 +91,7 @@ setup at SS and hold at FF, in ps. The pin slew is at SS into the load of
 each run's own SDC.
 
 ================ ======== ======== ======== ======== ======== ======== ======= ====== =======
-Run              Out      out_     out_     in_      in_      out_     Cells   Hold   Area
+Run              Out      Out      Out      In       In       Out      Cells   Hold   Area
                  buffer   min ps   setup    setup    hold     slew             bufs   um2
 ================ ======== ======== ======== ======== ======== ======== ======= ====== =======
 before           \-       -30      +10.3    +119.9   +7.3     169.4    31,872  5,564  5,148

@@ -21,10 +21,13 @@ set max_signal_layer  M6
 
 # Utilization counts every placed cell but fill and decap. The netlist is
 # sized with its flops as scan flops, and the allowance covers the port and
-# hold buffers, the taps and the clock tree that come later.
+# hold buffers, the taps and the clock tree that come later. It is the
+# growth measured on the first full pass (runs/tile_ports_1.rst): 5,329 um2
+# of cells and taps in the signed-off layout against 4,396 um2 of netlist,
+# so the finished tile lands at 52%.
 set utilization       0.52
 set aspect_ratio      3.0
-set area_allowance    400.0
+set area_allowance    933.0
 set margin_rows       2
 
 # ----------------------------------------------------------------------
