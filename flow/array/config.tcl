@@ -74,6 +74,8 @@ set scan_chain_ports  {clk {192 193 194 195 196 197 198 199} pclk {200}}
 set chain_max         400
 set sync_first_stage  {*.meta$*}
 set scan_out_buffer   BUFx2_ASAP7_75t_R
+set scan_in_buffer    BUFx2_ASAP7_75t_R
+set scan_in_buffer_offset 3.0
 
 # scan_en buffer and fanout of each tree level, from the flops up
 set scan_en_levels    {BUFx4_ASAP7_75t_R 24 BUFx8_ASAP7_75t_R 6}
@@ -86,9 +88,7 @@ set scan_en_levels    {BUFx4_ASAP7_75t_R 24 BUFx8_ASAP7_75t_R 6}
 set place_density     0.45
 set place_seed        1
 set hop_repeater      BUFx12f_ASAP7_75t_R
-set hop_repeat_um     60
-set hop_repeat_share  0.30
-set hop_repeat_depth  3.0
+set hop_repeat_depth  10.0
 set tile_insertion_ps 200
 set cts_root_buffer   BUFx16f_ASAP7_75t_R
 set cts_buffers       {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}

@@ -12,12 +12,14 @@ open_stage 2_floorplan
 # Nets from the tiles
 # ----------------------------------------------------------------------
 
-# A tile output is weak and a tile input heavy, so each long net from a
-# tile output gets one strong repeater about a third of the way along, and
-# both pieces are kept from the repairs, which cut a hop into four pieces of
-# the smallest buffer and slowed it past its budget. A stand-in view of the
-# tile gives its outputs no driver at all, and their nets are then kept
-# from the repairs as they are.
+# A hop from one tile to the next is about 190 um, and its global route
+# zig-zags between layers through the crowded edge of the spine to about
+# twice that, which gave slews of up to 998 ps at the next tile's input
+# (limit 320 ps). Each hop therefore gets one strong repeater at its
+# middle, and both pieces are kept from the repairs, which would string
+# up to nine small buffers along it. A stand-in view of the tile gives its
+# outputs no driver at all, and all their nets are then kept as they are.
+# Nets into the top's own logic are repaired as usual.
 set tile_cell [get_lib_cells */$tile_master]
 set outputs {}
 foreach pin [get_lib_pins -of_objects $tile_cell -filter "direction == output"] {
@@ -33,6 +35,8 @@ foreach arc [get_timing_edges -of_objects $tile_cell] {
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set spine_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set held 0
 set repeated 0
 foreach inst [$block getInsts] {
@@ -45,21 +49,16 @@ foreach inst [$block getInsts] {
       incr held
       continue
     }
+    set loads [lmap load [$net getITerms] {
+      if {$load eq $iterm} { continue }
+      set load
+    }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [$inst getMaster]} { continue }
     set from [$iterm getBBox]
-    set far {}
-    set reach 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} { continue }
-      set box [$load getBBox]
-      set distance [expr {abs([$box xCenter] - [$from xCenter]) + abs([$box yCenter] - [$from yCenter])}]
-      if {$distance > $reach} {
-        set reach $distance
-        set far $box
-      }
-    }
-    if {$far == {} || $reach < $hop_repeat_um * $dbu} { continue }
-    set x [expr {([$from xCenter] + $hop_repeat_share * ([$far xCenter] - [$from xCenter])) / $dbu}]
-    set y [expr {([$from yCenter] + $hop_repeat_share * ([$far yCenter] - [$from yCenter])) / $dbu}]
+    set to   [[lindex $loads 0] getBBox]
+    set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $dbu}]
+    set y [expr {[$from yCenter] / double($dbu)}]
+    set y [expr {[$from yCenter] < $spine_middle ? $y + $hop_repeat_depth : $y - $hop_repeat_depth}]
     set repeater [insert_buffer -net [$net getName] -buffer_cell $hop_repeater -location [list $x $y] \
       -buffer_name hop_repeater -net_name hop_net]
     foreach pin [$repeater getITerms] {
@@ -79,37 +78,35 @@ puts "nets from tile outputs held: $held, repeated: $repeated"
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 
 # The placer may slide a repeater anywhere along its straight hop, so each
-# is put back at its share of the way from the tile output, a few rows into
-# the spine from the tile's edge, and legalized from there.
-set die [$block getDieArea]
-set spine_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+# is put back at the middle of its hop, into the spine from the tile's
+# edge, and legalized from there.
 set depth [expr {round($hop_repeat_depth * $dbu)}]
+set repeaters {}
 foreach inst [$block getInsts] {
   if {![string match hop_repeater* [$inst getName]]} { continue }
-  set driver {}
-  set loads {}
+  set ends {}
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net == "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
     foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} { continue }
-      if {[$other isOutputSignal]} {
-        set driver [[$other getBBox] xCenter]
-        set driver_y [[$other getBBox] yCenter]
-      } else {
-        lappend loads [[$other getBBox] xCenter]
-      }
+      if {[$other getInst] ne $inst} { lappend ends [$other getBBox] }
     }
   }
-  if {$driver == {} || $loads == {}} { continue }
-  set far [lindex $loads 0]
-  foreach x $loads {
-    if {abs($x - $driver) > abs($far - $driver)} { set far $x }
-  }
-  set x [expr {round($driver + $hop_repeat_share * ($far - $driver))}]
-  set y [expr {$driver_y < $spine_middle ? $driver_y + $depth : $driver_y - $depth}]
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {round($y)}]
+  if {[llength $ends] != 2} { continue }
+  set x [expr {([[lindex $ends 0] xCenter] + [[lindex $ends 1] xCenter]) / 2}]
+  set edge [[lindex $ends 0] yCenter]
+  set y [expr {$edge < $spine_middle ? $edge + $depth : $edge - $depth}]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  lappend repeaters $inst
 }
+
+# Legalized there, the repeaters are held, because improve_placement drew
+# them back to the tile's edge, where the hops' wires crowd onto M2.
+detailed_placement
+foreach inst $repeaters {
+  $inst setPlacementStatus FIRM
+}
+
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/3_1_global_place.rpt
 report_tns >> $report_dir/3_1_global_place.rpt
@@ -175,6 +172,35 @@ scan_write_chains $build_dir/scan_chains.txt $design_name $chains
 
 set tree_buffers [scan_enable_build $block $scan_en_levels]
 puts "scan_en tree buffers: $tree_buffers"
+
+# The lowest level's nets are left to the repairs, because a group of
+# scattered flops (the configuration ranks along the spine) gave slews of
+# up to 750 ps on a kept net.
+foreach net [$block getNets] {
+  if {[string match scan_en_net_1_* [$net getName]]} { $net setDoNotTouch 0 }
+}
+
+# A scan input that runs straight into a tile missed hold at FF by up to
+# 62 ps, and the repair never buffers a net from a port to a block pin. A
+# buffer beside each such port gives the repair a driver to work on.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} { continue }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $tile_master} { continue }
+  set from [[lindex [$bterm getBPins] 0] getBBox]
+  set to   [[lindex $loads 0] getBBox]
+  set dx [expr {[$to xCenter] - [$from xCenter]}]
+  set dy [expr {[$to yCenter] - [$from yCenter]}]
+  set reach [expr {max(1.0, hypot($dx, $dy))}]
+  set x [expr {([$from xCenter] + $scan_in_buffer_offset * $dbu * $dx / $reach) / $dbu}]
+  set y [expr {([$from yCenter] + $scan_in_buffer_offset * $dbu * $dy / $reach) / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell $scan_in_buffer -location [list $x $y] \
+    -buffer_name scan_in_buffer -net_name scan_in_net
+  incr buffered
+}
+puts "scan inputs into tiles buffered: $buffered"
 
 global_connect
 save_stage 3_2_scan_stitch
