@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile targets-tile targets
+.PHONY: scan-tile scan-array targets-tile targets
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -21,6 +21,33 @@ scan-tile: $(NETLIST) $(CHAINS) tb/scan/scan_shift_tb.sv scripts/scan_shift.py
 	@$(SIM) $(SIM_THREADS) $(SIM_GATES) $(SIM_LIST) $(SCAN_WORK)/files.f $(SIM_TOP) scan_shift_tb \
 	  > $(SCAN_WORK)/sim.log 2>&1; \
 	python3 scripts/scan_shift.py check --chains $(CHAINS) --status $$? $(SCAN_WORK)/sim.log
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain of the array
+# ----------------------------------------------------------------------
+
+# The top's final netlist, or else the newest one its layout has written.
+# The layout's files are read as they are and are no prerequisites, so that
+# a simulation never starts a layout run of the top or the tile.
+SCAN_TOP_LAYOUT      := $(BUILD)/bpf_array
+SCAN_TOP_STAGES       = $(wildcard $(addprefix $(SCAN_TOP_LAYOUT)/,5_2_route.v 4_cts.v 3_place.v))
+SCAN_TOP_NETLIST     ?= $(firstword $(wildcard $(SCAN_TOP_LAYOUT)/6_final.v) \
+                          $(if $(SCAN_TOP_STAGES),$(shell ls -t $(SCAN_TOP_STAGES) | head -1)))
+SCAN_TOP_CHAINS      ?= $(SCAN_TOP_LAYOUT)/scan_chains.txt
+SCAN_TILE_NETLIST    ?= $(TILE_LAYOUT)/views/bpf_tile.v
+SCAN_TILE_CHAINS     ?= $(TILE_LAYOUT)/scan_chains.txt
+SCAN_ARRAY_WORK      := $(BUILD)/scripts/scan_array
+SCAN_ARRAY_ARGS       = --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --clocks clk pclk
+
+scan-array: tb/scan/scan_array_tb.sv tb/scan/scan_shift_driver.sv scripts/scan_shift.py
+	@python3 scripts/scan_shift.py prepare $(SCAN_ARRAY_ARGS) --netlist "$(SCAN_TOP_NETLIST)" \
+	  --tile-netlist $(SCAN_TILE_NETLIST) --bench tb/scan/scan_array_tb.sv --work $(SCAN_ARRAY_WORK)
+	@/usr/bin/time -v -o $(SCAN_ARRAY_WORK)/time.txt \
+	  $(SIM) $(SIM_THREADS) $(SIM_GATES) $(SIM_LIST) $(SCAN_ARRAY_WORK)/files.f $(SIM_TOP) scan_array_tb \
+	  > $(SCAN_ARRAY_WORK)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E 'Elapsed|Maximum resident' $(SCAN_ARRAY_WORK)/time.txt; \
+	python3 scripts/scan_shift.py check $(SCAN_ARRAY_ARGS) --status $$status $(SCAN_ARRAY_WORK)/sim.log
 
 # ----------------------------------------------------------------------
 # Targets outside sign-off
