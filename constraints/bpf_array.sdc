@@ -105,15 +105,14 @@ set_output_delay {*}$pclk_outside -min 0                 [get_ports "scan_out\[$
 set_input_delay {*}$clk_outside -max [expr {0.1 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0                           [get_ports scan_en]
 
-# The scan ports change only while the chains shift, at the 100 MHz shift
-# clock, and shift mode times them at that period. The flow leaves scan_en
+# scan_en changes only between shift bursts, which run at the 100 MHz
+# shift clock, and shift mode times it at that period. The flow leaves it
 # free at the functional clock so that shift paths get hold repair, and
-# bounds the setup of the scan ports' paths by the shift period, or repair
-# would build the enable tree and the chain ends for 941 ps.
+# bounds its setup by the shift period, or repair would build the whole
+# enable tree for 941 ps.
 if {$timing_mode eq "flow"} {
   set shift_period 10000
-  set_max_delay $shift_period -from [get_ports {scan_en scan_in*}]
-  set_max_delay $shift_period -to [get_ports scan_out*]
+  set_max_delay $shift_period -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------

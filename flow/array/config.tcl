@@ -100,7 +100,7 @@ set hold_margin       10
 # Routing and fill
 # ----------------------------------------------------------------------
 
-set route_time_limit  5400
+set route_time_limit  1200
 set fill_cells        {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
                        DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                        DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
