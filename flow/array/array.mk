@@ -32,7 +32,7 @@ ARRAY_ENV := FLOW_CONFIG=$(ARRAY_CONFIG) FLOW_BUILD=$(ARRAY_BUILD) FLOW_NETLIST=
 ARRAY_COMMON  := flow/common/setup.tcl $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
 ARRAY_CORNERS := flow/common/corners.tcl flow/array/corners.tcl $(TILE_LIB_FAST)
 
-.PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array gds-array final-array
+.PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array picture-readme gds-array final-array
 
 $(ARRAY_BUILD)/%.odb $(ARRAY_BUILD)/bpf_tile.lef: PNR_THREADS = $(ARRAY_THREADS)
 
@@ -109,6 +109,14 @@ $(foreach stage,2_floorplan 3_place 4_cts,$(eval $(call array_picture,$(stage)))
 $(eval $(call array_picture,5_1_grt,FLOW_CONGESTION=1))
 
 picture-array: $(ARRAY_BUILD)/2_floorplan.png $(ARRAY_BUILD)/3_place.png $(ARRAY_BUILD)/5_1_grt.png
+
+# The small picture of the routed top in the README
+doc/images/bpf_array_routed.png: $(ARRAY_BUILD)/6_final.def flow/array/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ARRAY_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 FLOW_LAYOUT_ONLY=1 \
+	  openroad -no_init -no_splash -exit flow/array/picture.tcl > $(ARRAY_LOGS)/picture_readme.log 2>&1 \
+	  || { tail -20 $(ARRAY_LOGS)/picture_readme.log; exit 1; }
+
+picture-readme: doc/images/bpf_array_routed.png
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -90,11 +90,12 @@ set place_seed        1
 set hop_repeater      BUFx12f_ASAP7_75t_R
 set hop_repeat_depth  10.0
 set tile_insertion_ps 200
+set port_buffer_cell  BUFx2_ASAP7_75t_R
 set cts_root_buffer   BUFx16f_ASAP7_75t_R
 set cts_buffers       {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_max_skew      60
 set setup_margin      10
-set hold_margin       10
+set hold_margin       20
 
 # ----------------------------------------------------------------------
 # Routing and fill

@@ -8,6 +8,35 @@ source flow/array/corners.tcl
 open_array_stage 3_place
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Sign-off wants a buffer between each switching input and its logic, but
+# takes an input straight on flops or buffers as it is. The APB address
+# and control inputs reach gates. The buffers are kept from the repairs,
+# which otherwise take them out again.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk}} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { continue }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $tile_master} { continue }
+    set flop [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
+    if {![string match BUF* [$master getName]] && !$flop} { set bare 1 }
+  }
+  if {!$bare} { continue }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "port buffers inserted: $port_buffers"
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 

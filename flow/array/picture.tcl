@@ -27,8 +27,10 @@ foreach layer $hidden {
 save_image -width $width {*}$options $::env(FLOW_IMAGE)
 
 # Wire demand estimated from the placed pins
-save_image -width $width -display_option {Layers/* false} \
-  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${image}_rudy.png
+if {![info exists ::env(FLOW_LAYOUT_ONLY)]} {
+  save_image -width $width -display_option {Layers/* false} \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${image}_rudy.png
+}
 
 # Congestion of a global route of the same placement, by the open router,
 # because the heat map needs the route in this session
