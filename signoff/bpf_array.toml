@@ -2,7 +2,7 @@
 # bpf_array.toml: sign-off configuration of the filter array top
 # ======================================================================
 
-include = "signoff/bpf_array.limits.toml"
+include = ["signoff/bpf_array.limits.toml", "signoff/bpf_array.power.toml"]
 design  = "designs/bpf_array.json"
 
 [files]
