@@ -225,6 +225,9 @@ class Results:
         if not passed:
             self.failed.append(name)
 
+    def measured(self, name, value, note):
+        print(f"{name:<28} {value:>10.2f}  {'none':<12} {'MEASURED':<8} {note}")
+
     def measure(self, name, limit, function):
         try:
             return function()
@@ -295,7 +298,7 @@ def main():
         if key not in figures:
             results.line(name, "-", limit, False, f"{args.clock_figures} has no {key}")
         elif bound is None:
-            results.line(name, figures[key], limit, False, "no limit given")
+            results.measured(name, figures[key], "no limit in the statement of work; figure only")
         else:
             results.line(name, figures[key], limit, figures[key] <= bound)
 

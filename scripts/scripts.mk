@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets
+.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -58,7 +58,7 @@ scan-array: tb/scan/scan_array_tb.sv tb/scan/scan_shift_driver.sv scripts/scan_s
 TARGETS_TILE_DEF  ?= $(firstword $(wildcard $(TILE_LAYOUT)/6_final.def) $(TILE_LAYOUT)/3_place.def)
 TARGETS_TOP_DEF   ?= $(firstword $(wildcard $(BUILD)/bpf_array/6_final.def $(BUILD)/bpf_array/3_place.def))
 TARGETS_TOP_CLOCK ?= $(wildcard $(BUILD)/bpf_array/reports/clock_figures.txt)
-TARGETS_IR        ?= $(wildcard $(BUILD)/signoff/bpf_tile/report.json $(BUILD)/signoff/bpf_array/report.json)
+TARGETS_IR        ?= $(wildcard $(BUILD)/signoff/bpf_tile/report.json $(BUILD)/signoff/bpf_array.layout/report.json)
 TARGETS_SLEW      ?= $(wildcard $(BUILD)/bpf_array/reports/clock_slew.txt)
 
 TARGETS_ARGS = --tile-placed-def $(TILE_LAYOUT)/3_place.def --tile-def $(TARGETS_TILE_DEF) \
@@ -74,3 +74,16 @@ targets-tile:
 
 targets:
 	python3 scripts/check_targets.py $(TARGETS_ARGS)
+
+# ----------------------------------------------------------------------
+# Top grid drop estimate
+# ----------------------------------------------------------------------
+
+# An estimate, not a check: the top's M7 to M9 grid with each tile's
+# current spread evenly over its M6 to M7 stitches, to set the grid's own
+# share apart from sign-off's drop analysis.
+ir-estimate-array:
+	python3 scripts/ir_mesh.py --def $(BUILD)/bpf_array/6_final.def --sources signoff/bpf_array.power.toml \
+	  --tile-report $(BUILD)/signoff/bpf_tile/report.json \
+	  $(if $(wildcard $(ARRAY_SIGNOFF).layout/report.json),--top-report $(ARRAY_SIGNOFF).layout/report.json) \
+	  --tile-lef $(BUILD)/bpf_tile/views/bpf_tile.lef
