@@ -115,6 +115,7 @@ doc/images/bpf_array_routed.png: $(ARRAY_BUILD)/6_final.def flow/array/picture.t
 	QT_QPA_PLATFORM=offscreen $(ARRAY_ENV) FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 FLOW_LAYOUT_ONLY=1 \
 	  openroad -no_init -no_splash -exit flow/array/picture.tcl > $(ARRAY_LOGS)/picture_readme.log 2>&1 \
 	  || { tail -20 $(ARRAY_LOGS)/picture_readme.log; exit 1; }
+	convert $@ -colors 32 PNG8:$@
 
 picture-readme: doc/images/bpf_array_routed.png
 
