@@ -96,26 +96,32 @@ closure, and medium where it gives a wrong or unobservable result.
      - high
      - 700 ps on ``out_`` and 500 ps on ``in_`` cover 911 ps plus spine and
        skew.
-     - flat timing at the top's first global route (not yet run)
+     - flat timing on the routed top (runs top-route-3 and top-route-4):
+       every hop meets setup by 225 ps or more at SS
    * - 11
      - The configuration broadcast cannot cross the spine in one cycle.
      - high
      - ``cfg_distribute`` and the tile resets are registered along the spine,
        each depth below the packet's arrival.
-     - array ``program`` (commit then a packet at once); flat timing (not yet
-       run)
+     - array ``program`` (commit then a packet at once); flat timing on the
+       routed top (run top-route-3): every configuration path to a tile
+       meets setup by 126 ps or more at SS
    * - 12
      - A grid sized on the die-average density reads about 3.1% under the
        tile rows.
      - high
      - Top grid sized for 2.5 W/mm2 over the tile rows; split 0.3% tile and
        2.1% top.
-     - IR on the top's floorplan grid (not yet run)
+     - drop on the routed top (run top-route-3): 5.50% in sign-off, whose
+       model draws each tile's current along one line; an estimate with the
+       current spread reads 3.03%, and the bump array leaves the die's right
+       edge uncovered (open)
    * - 13
      - Top sign-off runs out of memory on the merged GDS.
      - medium
      - Peak memory measured on the tile and projected; top groups run apart.
-     - tile sign-off memory record (not yet run)
+     - tile sign-off memory record (run tile-route-2); the top's groups
+       measured apart (run top-route-3)
    * - 14
      - An outline sized from synthesis area ends near 57 to 64% utilization.
      - medium
@@ -126,8 +132,9 @@ closure, and medium where it gives a wrong or unobservable result.
 3 Later findings
 ================
 
-The findings of a second reading of the plan, and of the specification's
-own writing, are given in the table below.
+The findings of a second reading of the plan, of the specification's
+own writing and of the first layout of the top are given in the table
+below.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +179,11 @@ own writing, are given in the table below.
      - medium
      - The offset is 11 bits, which reaches every window byte.
      - tile ``access`` (offsets at both ends of the range)
+   * - 20
+     - A 190 um hop driven by the tile's output alone is routed through the
+       crowded pin edge of the spine to about twice its length, and the next
+       tile's input sees up to 998 ps of slew against its 320 ps limit.
+     - high
+     - One ``BUFx12f`` at the middle of each hop, 10 um into the spine and
+       held there, with both pieces kept from the repairs.
+     - top global route and sign-off ``electrical`` (run top-route-3)

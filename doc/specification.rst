@@ -182,7 +182,19 @@ full pass measured 4,396 um2 of netlist (flops counted as scan flops) and
 port buffers and about 4,800 hold buffers for the scan chains. The outline
 is therefore sized for 4,396 + 933 um2 at 52%: a core of 175.77 x 58.59 um
 (10,298 um2) in a die of 179.01 x 59.67 um, on the kit's row and site grid.
-This is the outline to be fixed at RTL freeze.
+
+The RTL is frozen at commit 34aaff5, the last change to ``rtl/``, after the
+first full pass of both levels. The tile outline is fixed with it at the
+figures in the table below, which run tile-outline-1 signed off at 51.7%.
+
+=================== ===================
+Item                Value
+=================== ===================
+Core                175.77 x 58.59 um
+Core area           10,298 um2
+Die                 179.01 x 59.67 um
+Die area            10,682 um2
+=================== ===================
 
 5.2 Top
 -------
@@ -198,6 +210,13 @@ Each row's 921-bit hop uses one horizontal track a bit on M4 and M6, about
 1,900 tracks with configuration, so the spine is about 80 um tall at 70%
 track use, and the die about 745 x 195 um. The spine height is confirmed at
 the top's first global route.
+
+With the tile outline of 5.1 the spine is 75.06 um tall and 775.17 um long.
+At global route its routes take 45% of its M4 tracks and 40% of its M6
+tracks (run top-route-3). A hop's route zig-zags between layers near the
+crowded pin edges to about twice the tile pitch, so each hop carries one
+``BUFx12f`` at its middle, 10 um into the spine, which keeps every tile
+input under its 320 ps slew limit.
 
 6 Power
 =======

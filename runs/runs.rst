@@ -31,4 +31,6 @@ flat-timing-1      9ebebf6  flat timing  +16.8     0        -17.0   \-        \-
 top-scan-1         8592bd6  global route -342.6    -42,193  +10.3   0         \-     3,629.6      top_scan_1.rst
 tile-ports-1       e432251  sign-off     +33.3     0        +6.8    0         0      5,299        tile_ports_1.rst
 tile-outline-1     bad0d7e  sign-off     +31.4     0        +8.1    0         0      5,286.4      tile_outline_1.rst
+top-route-3        7f05cdd  sign-off     +70.9     0        +0.6    0         6      \-           top_route_3.rst
+top-route-4        40f696d  sign-off     +70.6     0        -3.0    0         38     3,496.3      top_route_4.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
