@@ -38,8 +38,13 @@ set margin_rows       2
 # a quarter of the edge, so the edge carries about 13 pins a um.
 set pin_order_file    flow/tile/bpf_tile.pins
 set pins_per_um       17.5
-set pin_length        0.288
+set pin_length        0.576
 set pin_clearance     0.050
+
+# The tile reaches its pins from M4 and M6 over their inner 0.192 um, and
+# the top over the outer 0.384 um, eight M4 and six M6 tracks.
+set pin_band          0.384
+set pin_band_layers   {M4 M6}
 
 # Buffers of the hop ports, packed into the rows under the north edge.
 # The output buffers start 10 rows down, over the last M6 strap pair,

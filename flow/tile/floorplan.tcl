@@ -184,6 +184,20 @@ proc place_edge_pins {pins y} {
 place_edge_pins $north_pins [expr {$die_uy - $pin_length / 2.0}]
 place_edge_pins $south_pins [expr {$die_ly + $pin_length / 2.0}]
 
+# Pin band
+# The outer part of each pin edge is kept clear of the tile's own M4 and M6
+# wires. The top then reaches the M3 and M5 pins from free M4 and M6 tracks
+# over them, where with the tile's wires up to the edge only the last track
+# was left and it broke spacing to them.
+set band_lx [$die xMin]
+set band_ux [$die xMax]
+set band    [expr {round($pin_band * $dbu)}]
+foreach layer_name $pin_band_layers {
+  set layer [$tech findLayer $layer_name]
+  odb::dbObstruction_create $block $layer $band_lx [expr {[$die yMax] - $band}] $band_ux [$die yMax]
+  odb::dbObstruction_create $block $layer $band_lx [$die yMin] $band_ux [expr {[$die yMin] + $band}]
+}
+
 set report [open $report_dir/2_1_floorplan.rpt a]
 puts $report [format "%-22s %.3f to %.3f" north_pins_um [lindex $north_pins 0 2] [lindex $north_pins end 2]]
 puts $report [format "%-22s %.2f" north_pins_per_um \

@@ -71,7 +71,14 @@ report_worst_slack -min >> $report_dir/views_clock_$tag.rpt
 # Abstract and netlist, once
 # ----------------------------------------------------------------------
 
+# The pin bands' routing obstructions are the tile's own rule and stay out
+# of the abstract, which would otherwise close the bands to the top.
 if {$corner eq "typical"} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in $pin_band_layers} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $view_dir/bpf_tile.lef
   write_verilog $view_dir/bpf_tile.v
 }
