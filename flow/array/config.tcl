@@ -42,11 +42,12 @@ set pin_length        0.288
 # ----------------------------------------------------------------------
 
 # The bumps alternate VDD and VSS on a square grid, so each rail has one
-# bump per 2 x bump_pitch^2. M8 and M9 carry supply only.
+# bump per 2 x bump_pitch^2. M8 and M9 carry supply only, at the kit's
+# widest strap (2.0 um) and the 1.0 um spacing of long wide edges. A tile
+# draws 35.61 mW in the workload (its sign-off, run tile-outline-1).
 set bump_pitch        50.0
 set bump_size         16.0
-set bump_origin       {25.0 25.0}
-set power_density     2.5
+set tile_power_mw     35.61
 set supply_voltage    0.63
 set ir_share_pct      2.1
 set rail_width        0.018
@@ -54,8 +55,10 @@ set m7_width          0.544
 set m7_spacing        4.856
 set m7_pitch          10.800
 set m7_offset         2.700
-set mesh_width        1.600
-set mesh_pitch        10.000
+set m7_pair_spacing   0.072
+set tile_m7_pitch     2.700
+set mesh_width        2.000
+set mesh_pitch        6.000
 set m6_m7_cut_pitch   0.078
 set m8_m9_cut_pitch   0.114
 set m8_resistance     0.010

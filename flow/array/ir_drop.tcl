@@ -24,16 +24,13 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # Load
 # ----------------------------------------------------------------------
 
-# Each tile draws the planned density over its outline until its own
-# power view exists. The top's cells toggle at half the clock rate.
-set tile_power 0.0
+# Each tile draws the workload's power from its sign-off run, until the
+# top's own power figures exist.
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne $tile_master} { continue }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set tile_power [expr {$power_density * $area * 1e-6}]
-  set_pdnsim_inst_power -inst [$inst getName] -power $tile_power
+  if {[[$inst getMaster] getName] ne $tile_master} { continue }
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$tile_power_mw * 1e-3}]
 }
+set tile_power [expr {$tile_power_mw * 1e-3}]
 
 set_power_activity -global -activity 0.5
 set_power_activity -input -activity 0.5
@@ -55,7 +52,6 @@ foreach net_name {VDD VSS} {
 set die [$block getDieArea]
 set out [open $report_dir/ir_drop.rpt w]
 puts $out [format "%-24s %s" stage $stage]
-puts $out [format "%-24s %.2f" density_w_per_mm2 $power_density]
 puts $out [format "%-24s %.2f" tile_power_mw [expr {$tile_power * 1e3}]]
 puts $out [format "%-24s %.2f" top_cells_power_mw [expr {$top_power * 1e3}]]
 puts $out [format "%-24s %.2f" total_power_mw [expr {(8 * $tile_power + $top_power) * 1e3}]]

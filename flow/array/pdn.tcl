@@ -36,7 +36,17 @@ proc strap_offset {centre start} {
   if {$offset < 0} { set offset [expr {$offset + $mesh_pitch}] }
   return $offset
 }
-lassign $bump_origin bump_x bump_y
+# Bump array
+# The checkerboard is centred on the die, so that both rails reach each
+# corner and edge alike.
+set die [$block getDieArea]
+set die_ux [expr {[$die xMax] / double($dbu)}]
+set die_uy [expr {[$die yMax] / double($dbu)}]
+set bump_columns [expr {int(($die_ux - $bump_size) / $bump_pitch) + 1}]
+set bump_rows    [expr {int(($die_uy - $bump_size) / $bump_pitch) + 1}]
+set bump_x [expr {($die_ux - ($bump_columns - 1) * $bump_pitch) / 2.0}]
+set bump_y [expr {($die_uy - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+
 set quarter [expr {$mesh_pitch / 4.0}]
 set m9_offset [strap_offset [expr {$bump_x + $quarter}] $core_lx]
 set m8_offset [strap_offset [expr {$bump_y + $quarter}] $core_ly]
@@ -46,9 +56,8 @@ set mesh_gap  [expr {$mesh_pitch / 2.0 - $mesh_width}]
 # Rails, stitches and mesh
 # ----------------------------------------------------------------------
 
-# M7 runs over the tiles too, where the macro grid below joins it to the
-# tiles' M6 straps. Every stack through V6 takes the wider cut pitch,
-# because pdngen's own V6 arrays break the kit's cut spacing.
+# Every stack through V6 takes the wider cut pitch, because pdngen's own V6
+# arrays break the kit's cut spacing.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
@@ -60,8 +69,18 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $m8_m9_cut_pitch]
 
+# Over each tile the M7 straps come in VSS and VDD pairs at tile_m7_pitch,
+# and one pair straddles the tile's vertical centre line. Sign-off draws a
+# tile's current at the middle of its M6 straps, so the stitches there carry
+# most of it.
+set tile_width [expr {[[[ord::get_db] findMaster $tile_master] getWidth] / double($dbu)}]
+set pair_gap [expr {$m7_width + $m7_pair_spacing}]
+set tile_m7_offset [expr {fmod(($tile_width - $pair_gap) / 2.0, $tile_m7_pitch)}]
+
 define_pdn_grid -macro -name tiles -cells $tile_master -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $m7_pair_spacing -pitch $tile_m7_pitch -offset $tile_m7_offset
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
+add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
 
@@ -69,13 +88,10 @@ pdngen
 # Bumps
 # ----------------------------------------------------------------------
 
-# Bump (i, j) stands at bump_origin + bump_pitch * (i, j) and feeds VDD
+# Bump (i, j) stands at (bump_x, bump_y) + bump_pitch * (i, j) and feeds VDD
 # when i + j is even. Under its footprint each M9 strap of its rail becomes
 # a pin of the net, and each crossing of such a strap with an M8 strap of
 # the same rail a source point for the drop analysis.
-set die [$block getDieArea]
-set die_ux [expr {[$die xMax] / double($dbu)}]
-set die_uy [expr {[$die yMax] / double($dbu)}]
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
 set half [expr {$bump_size / 2.0}]
