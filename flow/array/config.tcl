@@ -27,6 +27,11 @@ set spine_track_use   0.70
 set channel_width     10.800
 set left_end_width    27.000
 set edge_margin       2.160
+
+# Rows between the die's long edges and the tiles hold the buffers of the
+# tiles' scan inputs, which otherwise are legalized into the spine and
+# cross their tile on M7. Four rows and the tile's halo.
+set outer_band        2.160
 set tile_halo_x       5.400
 set tile_halo_y       1.080
 

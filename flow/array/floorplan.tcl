@@ -84,7 +84,7 @@ if {[expr {$tile_pitch - $tile_width}] < 0} {
   error "channel of [expr {$tile_pitch - $tile_width}] um left between tiles"
 }
 set core_ux [expr {$row0_x + 3 * $tile_pitch + $tile_width}]
-set core_uy [expr {$core_ly + 2 * $tile_height + $spine_height}]
+set core_uy [expr {$core_ly + 2 * ($outer_band + $tile_height) + $spine_height}]
 set die_ux  [expr {$core_ux + $edge_margin}]
 set die_uy  [expr {$core_uy + $edge_margin}]
 
@@ -99,6 +99,8 @@ setup_routing
 
 # Tiles 0 to 3 run left to right along the bottom row, R0, and tiles 4 to
 # 7 return right to left along the top row, MX, so tile 7 is above tile 0.
+# They are placed by the database, because the macro placer cuts the rows
+# with a halo of its own, which took the rows beside the outer edges.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} { continue }
@@ -111,8 +113,8 @@ if {[dict size $tiles] != 8} {
   error "[dict size $tiles] tiles found, 8 expected"
 }
 
-set bottom_y $core_ly
-set top_y    [expr {$core_uy - $tile_height}]
+set bottom_y [expr {$core_ly + $outer_band}]
+set top_y    [expr {$core_uy - $outer_band - $tile_height}]
 dict for {index inst} $tiles {
   if {$index < 4} {
     set column $index
@@ -124,7 +126,8 @@ dict for {index inst} $tiles {
     set orientation MX
   }
   set x [expr {$row0_x + $column * $tile_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 
@@ -342,6 +345,7 @@ close $report
 # Taps
 # ----------------------------------------------------------------------
 
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $tile_halo_x -halo_width_y $tile_halo_y
 
 save_stage 2_1_floorplan
