@@ -68,7 +68,8 @@ $(eval $(call array_stage,3_place,flow/array/place.tcl,$(ARRAY_COMMON) flow/comm
 $(eval $(call array_stage,4_cts,flow/array/cts.tcl,$(ARRAY_COMMON) $(ARRAY_CORNERS) flow/common/path_report.tcl $(ARRAY_BUILD)/3_place.odb))
 $(eval $(call array_stage,5_1_grt,flow/array/global_route.tcl,$(ARRAY_COMMON) $(ARRAY_CORNERS) $(ARRAY_BUILD)/4_cts.odb))
 $(eval $(call array_stage,5_2_route,flow/array/route.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/5_1_grt.odb))
-$(eval $(call array_stage,6_final,flow/array/final.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/5_2_route.odb))
+$(eval $(call array_stage,5_3_eco,flow/array/eco.tcl,$(ARRAY_COMMON) $(ARRAY_CORNERS) flow/common/parasitics.tcl $(ARRAY_BUILD)/5_2_route.odb))
+$(eval $(call array_stage,6_final,flow/array/final.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/5_3_eco.odb))
 
 # ----------------------------------------------------------------------
 # Targets

@@ -104,6 +104,7 @@ set cts_buffers       {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 set cts_max_skew      60
 set setup_margin      10
 set hold_margin       20
+set eco_hold_margin   10
 
 # ----------------------------------------------------------------------
 # Routing and fill

@@ -7,7 +7,7 @@ read_liberty $::env(FLOW_TILE_LIB)
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-open_stage 5_2_route
+open_stage 5_3_eco
 set_propagated_clock [all_clocks]
 
 save_stage 6_final
