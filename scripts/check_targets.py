@@ -179,8 +179,23 @@ def widest_channel(top_def, tile_def):
     return max(gaps), f"{len(tiles)} tiles in {len(rows)} rows"
 
 
-def combined_ir(tile_report, top_report):
-    tile, top = report_figure(tile_report, "ir_drop_pct"), report_figure(top_report, "ir_drop_pct")
+def rail_drop(path, net):
+    """A net's drop in percent, from the items of the sign-off report's drop check."""
+    checks = json.load(open(path)).get("checks", [])
+    if isinstance(checks, dict):
+        checks = [dict(check, name=name) for name, check in checks.items()]
+    for check in checks:
+        if check.get("name") != "ir":
+            continue
+        for item in check.get("items", []):
+            if item.get("name") == f"drop/{net}":
+                value = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+                return float(need(value, f"{path}: unparsed drop/{net} '{item.get('text')}'")[1])
+    raise Unreadable(f"{path} has no drop/{net} item")
+
+
+def combined_ir(tile_report, top_report, net):
+    tile, top = rail_drop(tile_report, net), rail_drop(top_report, net)
     return IR_POWER_FACTOR * (tile + top), f"{IR_POWER_FACTOR:g} x ({tile:.3f} tile + {top:.3f} top)"
 
 
@@ -303,12 +318,14 @@ def main():
             results.line(name, figures[key], limit, figures[key] <= bound)
 
     limit = f"<= {IR_DROP_PCT:g}"
-    if args.ir_reports:
-        drop = results.measure("ir_drop_combined_pct", limit, lambda: combined_ir(*args.ir_reports))
-        if drop is not None:
-            results.line("ir_drop_combined_pct", drop[0], limit, drop[0] <= IR_DROP_PCT, drop[1])
-    else:
-        results.not_run("ir_drop_combined_pct", limit, "no sign-off report of each level")
+    for net in ("VDD", "VSS"):
+        name = f"ir_drop_combined_{net}_pct"
+        if args.ir_reports:
+            drop = results.measure(name, limit, lambda: combined_ir(*args.ir_reports, net))
+            if drop is not None:
+                results.line(name, drop[0], limit, drop[0] <= IR_DROP_PCT, drop[1])
+        else:
+            results.not_run(name, limit, "no sign-off report of each level")
 
     # The slew target applies only where the SDC limits clock paths
     slew_limits = results.measure("clock_pin_slew", "SDC", lambda: clock_slew_limits(need(args.sdc, "no SDC given")))
