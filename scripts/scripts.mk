@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array
+.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -79,11 +79,40 @@ targets:
 # Top grid drop estimate
 # ----------------------------------------------------------------------
 
-# An estimate, not a check: the top's M7 to M9 grid with each tile's
+# An estimate, not a check: the top's M6 to M9 grid with each tile's
 # current spread evenly over its M6 to M7 stitches, to set the grid's own
-# share apart from sign-off's drop analysis.
+# share apart from sign-off's drop analysis. The second run draws each
+# tile's current at the middle of its M6 straps, as sign-off does, for
+# comparison with sign-off's figure.
+IR_ESTIMATE_ARGS = --def $(BUILD)/bpf_array/6_final.def --sources signoff/bpf_array.power.toml \
+  --tile-report $(BUILD)/signoff/bpf_tile/report.json \
+  $(if $(wildcard $(ARRAY_SIGNOFF).layout/report.json),--top-report $(ARRAY_SIGNOFF).layout/report.json) \
+  --tile-lef $(BUILD)/bpf_tile/views/bpf_tile.lef
+
 ir-estimate-array:
-	python3 scripts/ir_mesh.py --def $(BUILD)/bpf_array/6_final.def --sources signoff/bpf_array.power.toml \
-	  --tile-report $(BUILD)/signoff/bpf_tile/report.json \
-	  $(if $(wildcard $(ARRAY_SIGNOFF).layout/report.json),--top-report $(ARRAY_SIGNOFF).layout/report.json) \
-	  --tile-lef $(BUILD)/bpf_tile/views/bpf_tile.lef
+	python3 scripts/ir_mesh.py $(IR_ESTIMATE_ARGS) --draw spread
+	python3 scripts/ir_mesh.py $(IR_ESTIMATE_ARGS) --draw centre
+
+# ----------------------------------------------------------------------
+# Pin edge pictures
+# ----------------------------------------------------------------------
+
+# The tile's north pin edge at 96 to 101 um, alone and where it meets the
+# top in tile 1
+PYTHON_EXE  ?= python3
+EDGE_PROPS  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+EDGE_TILE   := 96.0 57.8 101.0 60.2
+EDGE_TOP    := 315.024 62.12 320.024 64.52
+
+define edge_picture
+	$(PYTHON_EXE) scripts/edge_picture.py $(1) $(2) --props $(EDGE_PROPS) --area $(3)
+	convert $(2) -colors 32 PNG8:$(2)
+endef
+
+doc/images/bpf_tile_pin_edge.png: $(BUILD)/bpf_tile/6_final.gds scripts/edge_picture.py
+	$(call edge_picture,$<,$@,$(EDGE_TILE))
+
+doc/images/bpf_array_pin_edge.png: $(BUILD)/bpf_array/6_final.gds scripts/edge_picture.py
+	$(call edge_picture,$<,$@,$(EDGE_TOP))
+
+picture-pin-edge: doc/images/bpf_tile_pin_edge.png doc/images/bpf_array_pin_edge.png

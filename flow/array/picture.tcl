@@ -18,8 +18,12 @@ if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
 }
 set image [file rootname $::env(FLOW_IMAGE)]
 
-# Tiles, cells and the M7 to M9 grid
+# Tiles, cells and the M7 to M9 grid. The small picture leaves out M8 and
+# M9, which cover two thirds of the die and hide the rest.
 set hidden {M1 M2 M3 M4 M5 M6}
+if {[info exists ::env(FLOW_LAYOUT_ONLY)]} {
+  lappend hidden M8 M9 V7 V8
+}
 set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
