@@ -131,6 +131,22 @@ dict for {index inst} $tiles {
   $inst setPlacementStatus FIRM
 }
 
+# South pin approach
+# A tile's south pins are reached from M4 over the tile's pin band, as its
+# north pins are. An M5 wire run up from the rows into a pin ends on the
+# tile's own M5 over the pin and breaks the end-of-line keep-out, so M5 is
+# closed in the halo between the rows and each tile's south edge.
+set m5 [$tech findLayer M5]
+set halo [expr {round($tile_halo_y * $dbu)}]
+dict for {index inst} $tiles {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    odb::dbObstruction_create $block $m5 [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]
+  }
+}
+
 set grid [$tech getManufacturingGrid]
 dict for {index inst} $tiles {
   set box [$inst getBBox]
