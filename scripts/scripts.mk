@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge
+.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -58,7 +58,7 @@ scan-array: tb/scan/scan_array_tb.sv tb/scan/scan_shift_driver.sv scripts/scan_s
 TARGETS_TILE_DEF  ?= $(firstword $(wildcard $(TILE_LAYOUT)/6_final.def) $(TILE_LAYOUT)/3_place.def)
 TARGETS_TOP_DEF   ?= $(firstword $(wildcard $(BUILD)/bpf_array/6_final.def $(BUILD)/bpf_array/3_place.def))
 TARGETS_TOP_CLOCK ?= $(wildcard $(BUILD)/bpf_array/reports/clock_figures.txt)
-TARGETS_IR        ?= $(wildcard $(BUILD)/signoff/bpf_tile/report.json $(BUILD)/signoff/bpf_array.layout/report.json)
+TARGETS_IR        ?= $(wildcard $(BUILD)/signoff/bpf_tile/report.json $(BUILD)/signoff/bpf_array/report.json)
 TARGETS_SLEW      ?= $(wildcard $(BUILD)/bpf_array/reports/clock_slew.txt)
 
 TARGETS_ARGS = --tile-placed-def $(TILE_LAYOUT)/3_place.def --tile-def $(TARGETS_TILE_DEF) \
@@ -86,12 +86,26 @@ targets:
 # comparison with sign-off's figure.
 IR_ESTIMATE_ARGS = --def $(BUILD)/bpf_array/6_final.def --sources signoff/bpf_array.power.toml \
   --tile-report $(BUILD)/signoff/bpf_tile/report.json \
-  $(if $(wildcard $(ARRAY_SIGNOFF).layout/report.json),--top-report $(ARRAY_SIGNOFF).layout/report.json) \
+  $(if $(wildcard $(ARRAY_SIGNOFF)/report.json),--top-report $(ARRAY_SIGNOFF)/report.json) \
   --tile-lef $(BUILD)/bpf_tile/views/bpf_tile.lef
 
 ir-estimate-array:
 	python3 scripts/ir_mesh.py $(IR_ESTIMATE_ARGS) --draw spread
 	python3 scripts/ir_mesh.py $(IR_ESTIMATE_ARGS) --draw centre
+
+# ----------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------
+
+# Each rail's drop at every cell and at each tile's one node, from the top's
+# sign-off, drawn white at the top's 2.1% share of 0.7 V
+IR_MAP_SCALE_MV := 14.7
+
+doc/images/bpf_array_drop_%.png: $(ARRAY_SIGNOFF)/report.json scripts/ir_map.py
+	python3 scripts/ir_map.py $(ARRAY_SIGNOFF)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
+	  --supply $(if $(filter vdd,$*),0.7,0) --def $(BUILD)/bpf_array/6_final.def --scale-mv $(IR_MAP_SCALE_MV)
+
+ir-maps: doc/images/bpf_array_drop_vdd.png doc/images/bpf_array_drop_vss.png
 
 # ----------------------------------------------------------------------
 # Pin edge pictures

@@ -54,24 +54,12 @@ signoff:
 signoff-tile: route-tile views-tile
 	signoff run signoff/bpf_tile.toml -j $(THREADS)
 
-# The top's groups run apart, the decks last, because the top's whole run
-# was projected at about 89 GB (runs/tile_route_2.rst). The last run adds
-# the bench to the project checks and the decks, since the goals and the
-# record need a figure of their own run. Every group runs, and the target
-# fails after the last if any group failed.
-ARRAY_GROUPS  := function logic timing layout final
-ARRAY_FINAL   := design,bench,project,decks
+# The top signs off in one run. Its largest process is the decks' at about
+# 11 GB, because the top times its tiles by their Liberty views.
 ARRAY_SIGNOFF := $(BUILD)/signoff/bpf_array
 
 signoff-array: route-tile views-tile gds-array signoff/bpf_array.power.toml
-	@failed=""; \
-	for group in $(ARRAY_GROUPS); do \
-	  only=$$group; \
-	  if [ $$group = final ]; then only=$(ARRAY_FINAL); fi; \
-	  signoff run signoff/bpf_array.toml --only $$only -j $(THREADS) \
-	    --out $(ARRAY_SIGNOFF).$$group || failed="$$failed $$group"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "bpf_array sign-off failed in:$$failed"; exit 1; fi
+	signoff run signoff/bpf_array.toml -j $(THREADS)
 
 # The bumps that feed the top's grid are written by its power grid stage.
 # The committed copy must match them.
