@@ -41,6 +41,7 @@ set tile_halo_y       1.080
 
 set left_pin_layers   {M4 M6}
 set pin_length        0.288
+set tile_pin_depth    0.576
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -82,8 +83,8 @@ set scan_chain_ports  {clk {192 193 194 195 196 197 198 199} pclk {200}}
 set chain_max         400
 set sync_first_stage  {*.meta$*}
 set scan_out_buffer   BUFx2_ASAP7_75t_R
-set scan_in_buffer    BUFx2_ASAP7_75t_R
-set scan_in_buffer_offset 3.0
+set scan_port_buffer  BUFx2_ASAP7_75t_R
+set scan_port_offset  3.0
 
 # scan_en buffer and fanout of each tree level, from the flops up
 set scan_en_levels    {BUFx4_ASAP7_75t_R 24 BUFx8_ASAP7_75t_R 6}

@@ -131,15 +131,19 @@ dict for {index inst} $tiles {
   $inst setPlacementStatus FIRM
 }
 
-# South pin approach
-# A tile's south pins are reached from M4 over the tile's pin band, as its
-# north pins are. An M5 wire run up from the rows into a pin ends on the
-# tile's own M5 over the pin and breaks the end-of-line keep-out, so M5 is
-# closed in the halo between the rows and each tile's south edge.
+# M5 at the south pins
+# A tile's south pins are reached from M4 and M6 over the tile's pin band,
+# as its north pins are. An M5 wire that lengthens a pin, run up from the
+# rows or down from inside the tile, leaves a line end on the tile's own M5
+# over the pin and breaks the end-of-line keep-out. So M5 is closed in the
+# halo between the rows and each tile's south edge, and over the tile
+# between its pins.
 set m5 [$tech findLayer M5]
 set halo [expr {round($tile_halo_y * $dbu)}]
+set depth [expr {round($tile_pin_depth * $dbu)}]
 dict for {index inst} $tiles {
   set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [expr {[$box yMin] + $depth}] [$box xMax] [expr {[$box yMax] - $depth}]
   if {[$inst getOrient] eq "R0"} {
     odb::dbObstruction_create $block $m5 [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]
   } else {

@@ -182,10 +182,12 @@ foreach net [$block getNets] {
 
 # A scan input that runs straight into a tile missed hold at FF by up to
 # 62 ps, and the repair never buffers a net from a port to a block pin. A
-# buffer beside each such port gives the repair a driver to work on.
+# buffer beside each such port gives the repair a driver to work on. A
+# tile's scan output gets one too, because sign-off wants a buffer between
+# every port and the logic behind it.
 set buffered 0
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} { continue }
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} { continue }
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $tile_master} { continue }
@@ -194,13 +196,13 @@ foreach bterm [$block getBTerms] {
   set dx [expr {[$to xCenter] - [$from xCenter]}]
   set dy [expr {[$to yCenter] - [$from yCenter]}]
   set reach [expr {max(1.0, hypot($dx, $dy))}]
-  set x [expr {([$from xCenter] + $scan_in_buffer_offset * $dbu * $dx / $reach) / $dbu}]
-  set y [expr {([$from yCenter] + $scan_in_buffer_offset * $dbu * $dy / $reach) / $dbu}]
-  insert_buffer -net [$net getName] -buffer_cell $scan_in_buffer -location [list $x $y] \
-    -buffer_name scan_in_buffer -net_name scan_in_net
+  set x [expr {([$from xCenter] + $scan_port_offset * $dbu * $dx / $reach) / $dbu}]
+  set y [expr {([$from yCenter] + $scan_port_offset * $dbu * $dy / $reach) / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell $scan_port_buffer -location [list $x $y] \
+    -buffer_name scan_port_buffer -net_name scan_port_net
   incr buffered
 }
-puts "scan inputs into tiles buffered: $buffered"
+puts "scan ports of tiles buffered: $buffered"
 
 global_connect
 save_stage 3_2_scan_stitch
