@@ -7,7 +7,9 @@ ARRAY_LOGS    := $(ARRAY_BUILD)/logs
 ARRAY_NETLIST := $(ARRAY_BUILD)/1_synth.v
 ARRAY_SDC     := $(ARRAY_BUILD)/1_synth.sdc
 ARRAY_CONFIG  := flow/array/config.tcl
-ARRAY_THREADS ?= 4
+# A layout run repeats exactly only at the same thread count, so the top is
+# built at the count of its recorded run (top-route-5).
+ARRAY_THREADS ?= 6
 
 # The tile's hand-off views are used once its routed flow has written them.
 # Until then an abstract of its placed database stands in for its LEF, with
