@@ -110,12 +110,11 @@ closure, and medium where it gives a wrong or unobservable result.
      - A grid sized on the die-average density reads about 3.1% under the
        tile rows.
      - high
-     - Top grid sized for 2.5 W/mm2 over the tile rows; split 0.3% tile and
-       2.1% top.
-     - drop on the routed top (run top-route-3): 5.50% in sign-off, whose
-       model draws each tile's current along one line; an estimate with the
-       current spread reads 3.03%, and the bump array leaves the die's right
-       edge uncovered (open)
+     - Top grid sized from the measured power (3.35 W/mm2 in a tile): bumps
+       centred on the die, M8 and M9 at 2.0 um on a 6 um pitch, M7 pairs
+       every 2.7 um over the tiles; split 0.3% tile and 2.1% top.
+     - drop on the routed top in sign-off (run top-route-5): 1.81% VDD and
+       1.82% VSS, 2.57% and 2.58% with the tile at 1.25 x power
    * - 13
      - Top sign-off runs out of memory on the merged GDS.
      - medium
@@ -187,3 +186,27 @@ below.
      - One ``BUFx12f`` at the middle of each hop, 10 um into the spine and
        held there, with both pieces kept from the repairs.
      - top global route and sign-off ``electrical`` (run top-route-3)
+   * - 21
+     - The top reaches a tile's M3 and M5 pins only from the last M4 and M6
+       track over the pin edge, because the tile's own wires run up to it,
+       and its vias there break spacing against them (38 router violations,
+       run top-route-4).
+     - high
+     - Pins 0.576 um deep, and the outer 0.384 um of each pin edge kept free
+       of the tile's M4 and M6 wires.
+     - tile sign-off (run tile-pin-band-1); top routing, DRC and LVS (run
+       top-route-5)
+   * - 22
+     - A tile's scan inputs come from ports on the die edge under the tile,
+       but their buffers are legalized into the spine, so each net crosses
+       its tile on M7 twice.
+     - medium
+     - Four rows between each long die edge and its tiles hold the buffers.
+     - top placement report and routing (run top-route-5)
+   * - 23
+     - Hold on the top's port paths is repaired on global-route estimates
+       only, and extraction takes more than the margin (-3.0 ps at FF, run
+       top-route-4).
+     - medium
+     - A hold and setup repair stage on the extracted routed top.
+     - sign-off ``slack`` (run top-route-5)

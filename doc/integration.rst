@@ -61,6 +61,10 @@ hand-off.
 6 Physical
 ==========
 
-The block uses M1 to M7 for signals; M8 and M9 carry power. Supply enters
-from VDD and VSS bumps in a 50 um checkerboard over the whole block, which
-the block's M9 mesh expects under every bump's footprint.
+The block is 779.49 x 203.04 um and uses M1 to M7 for signals; M8 and M9
+carry power. Supply enters from VDD and VSS bumps in a 50 um checkerboard
+of 16 columns by 4 rows, centred on the block, with VDD at the lower left
+bump (14.745, 26.52 um) and 16 um pads. The block's M9 mesh has two or more
+straps of each bump's rail under its footprint. The feed points that
+sign-off uses are listed in ``signoff/bpf_array.power.toml``. The block
+draws 295 mW in the workload at TT.

@@ -183,6 +183,14 @@ port buffers and about 4,800 hold buffers for the scan chains. The outline
 is therefore sized for 4,396 + 933 um2 at 52%: a core of 175.77 x 58.59 um
 (10,298 um2) in a die of 179.01 x 59.67 um, on the kit's row and site grid.
 
+Each pin is 0.576 um deep. The outer 0.384 um of both pin edges is kept
+free of the tile's own M4 and M6 wires by routing obstructions inside the
+tile, which the abstract leaves out. The tile reaches its pins over their
+inner 0.192 um, and the top over the outer part, which leaves it eight M4
+and six M6 tracks over every pin. With the tile's wires up to the edge the
+top had only the last track there, and its vias to the pins broke spacing
+and end-of-line rules against them (run top-route-4).
+
 The RTL is frozen at commit 34aaff5, the last change to ``rtl/``, after the
 first full pass of both levels. The tile outline is fixed with it at the
 figures in the table below, which run tile-outline-1 signed off at 51.7%.
@@ -218,6 +226,13 @@ crowded pin edges to about twice the tile pitch, so each hop carries one
 ``BUFx12f`` at its middle, 10 um into the spine, which keeps every tile
 input under its 320 ps slew limit.
 
+Four rows run between each long die edge and its row of tiles, with the
+tiles' 1.08 um halo beyond them, which makes the die 779.49 x 203.04 um.
+They hold the buffers of the tiles' scan inputs, whose ports lie on the die
+edge under each tile's south pins. Without these rows the buffers were
+legalized into the spine, and the scan inputs crossed their tiles on M7
+twice (run top-route-4).
+
 6 Power
 =======
 
@@ -241,8 +256,48 @@ sum      2.4%               3.0%
 ======== ================== =========================
 
 In the checkerboard each rail has one bump per 5,000 um2. The top grid is
-sized at floorplan for 2.5 W/mm2 over the tile rows with that bump density,
-and is not thinned later.
+sized at floorplan for the measured power, and is not thinned later.
+
+6.1 Top grid
+------------
+
+The workload measures 35.7 mW in a tile (run tile-pin-band-1), which is
+3.35 W/mm2 over its outline and 51 mA from each rail, and 294 mW in the
+array (run top-route-4). A rail's 32 bumps each carry about 13 mA. The bump
+array is 16 columns by 4 rows on the 50 um pitch, centred on the die, so
+that both rails reach each corner and edge.
+
+Most of the current flows sideways. A tile spans almost four bump columns,
+and its current comes from the bumps on both sides of it along M8, the only
+horizontal layer of the mesh. M8 and M9 are therefore drawn at the kit's
+widest strap, 2.0 um, and its 1.0 um spacing for long wide edges, so each
+rail takes a third of each layer. M7 is limited to 0.544 um by the kit's
+width table. Over the tiles it runs in VSS and VDD pairs every 2.7 um, with
+one pair astride each tile's vertical centre line, and each crossing with a
+tile's M6 strap carries a V6 array of 28 cuts. Over the spine and the rows
+beside the tiles M7 runs every 10.8 um, joined to the cell rails by via
+stacks. The table below gives the grid.
+
+========== ======== ============== ===========================================
+Layer      Width    Pitch a rail   Joins
+========== ======== ============== ===========================================
+M7, tiles  0.544 um 2.7 um, pairs  tile M6 straps (V6, 28 cuts), M8
+M7, spine  0.544 um 10.8 um        M1 and M2 rails (stacks), M8
+M8         2.0 um   6.0 um         M7, M9
+M9         2.0 um   6.0 um         M8, bumps (16 um pads)
+========== ======== ============== ===========================================
+
+The project's estimate of this grid (``make ir-estimate-array``), with each
+tile's current spread over its 715 stitches a rail, reads 0.87% on VDD and
+0.97% on VSS at floorplan. Sign-off draws a tile's whole current at the
+middle of each of its M6 straps, on the tile's centre line, so the mesh
+must carry it sideways to that line. The estimate with the current drawn
+that way reads 2.41% and 2.46%, of which the mesh from the bumps to M9 over
+the tile takes 13 to 14 mV, M7 about 1.5 mV and M6 about 2 mV. Sign-off
+reads 1.81% on VDD and 1.82% on VSS on the routed top (run top-route-5),
+so the estimate stands above it here, as it did on the earlier grid (5.86%
+against sign-off's 5.50%, run top-route-4). With the tile's 0.24% the two
+levels come to 2.57% and 2.58% at 1.25 times the workload's power.
 
 7 Timing budget
 ===============

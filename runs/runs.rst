@@ -33,4 +33,6 @@ tile-ports-1       e432251  sign-off     +33.3     0        +6.8    0         0 
 tile-outline-1     bad0d7e  sign-off     +31.4     0        +8.1    0         0      5,286.4      tile_outline_1.rst
 top-route-3        7f05cdd  sign-off     +70.9     0        +0.6    0         6      \-           top_route_3.rst
 top-route-4        40f696d  sign-off     +70.6     0        -3.0    0         38     3,496.3      top_route_4.rst
+tile-pin-band-1    a80389c  sign-off     +41.0     0        +7.7    0         0      5,276.9      tile_pin_band_1.rst
+top-route-5        d569844  sign-off     +95.6     0        +16.2   0         0      3,586.1      top_route_5.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
