@@ -276,7 +276,9 @@ width table. Over the tiles it runs in VSS and VDD pairs every 2.7 um, with
 one pair astride each tile's vertical centre line, and each crossing with a
 tile's M6 strap carries a V6 array of 28 cuts. Over the spine and the rows
 beside the tiles M7 runs every 10.8 um, joined to the cell rails by via
-stacks. The table below gives the grid.
+stacks. The rows beside the tiles lie under no M8 strap and are fed along
+their rails, and their cells read at most 9.2 mV of drop in sign-off (run
+top-route-5). The table below gives the grid.
 
 ========== ======== ============== ===========================================
 Layer      Width    Pitch a rail   Joins
