@@ -162,3 +162,21 @@ SS and hold by 39.0 ps at FF.
 sign-off's 1.81% and 1.82%, and 0.87% and 0.97% with the current spread
 over the stitches. ``make targets`` passes, with 2.57% and 2.58% for the
 two levels together at 1.25 times the workload's power.
+
+6 Clean rebuild
+===============
+
+``make signoff THREADS=8`` on a fresh clone of commit 93a637f, with an
+empty build folder and home, rebuilt both levels from the RTL and ran
+every step in 1 h 18 min 37 s (12.7 GB largest process). Both sign-offs
+read SIGNOFF PASS, their record checks found every figure within 2% of
+``runs/signoff.csv``, and the rebuilt tile and top DEFs are identical to
+those of the recorded runs. The own checks passed as in section 5.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpf_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpf_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   scan shift: all 24 chains passed
+   scan shift: all 201 chains passed
+   targets: all passed
