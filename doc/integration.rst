@@ -63,8 +63,70 @@ hand-off.
 
 The block is 779.49 x 203.04 um and uses M1 to M7 for signals; M8 and M9
 carry power. Supply enters from VDD and VSS bumps in a 50 um checkerboard
-of 16 columns by 4 rows, centred on the block, with VDD at the lower left
-bump (14.745, 26.52 um) and 16 um pads. The block's M9 mesh has two or more
-straps of each bump's rail under its footprint. The feed points that
-sign-off uses are listed in ``signoff/bpf_array.power.toml``. The block
-draws 295 mW in the workload at TT.
+of 16 columns by 4 rows, centred on the block, with 16 um pads. Column i
+stands at x = 14.745 + 50 i um and row j at y = 26.52 + 50 j um, and the
+bump feeds VDD where i + j is even and VSS where it is odd. The bump centres
+are given in the table below. The block's M9 mesh has two or more straps of
+each bump's rail under its footprint, and the feed points that sign-off
+uses are listed in ``signoff/bpf_array.power.toml``.
+
+======== ================================== ==================================
+y (um)   VDD bump centres, x (um)           VSS bump centres, x (um)
+======== ================================== ==================================
+26.52    14.745 to 714.745, every 100       64.745 to 764.745, every 100
+76.52    64.745 to 764.745, every 100       14.745 to 714.745, every 100
+126.52   14.745 to 714.745, every 100       64.745 to 764.745, every 100
+176.52   64.745 to 764.745, every 100       14.745 to 714.745, every 100
+======== ================================== ==================================
+
+6.1 Power and drop
+------------------
+
+Sign-off measures power on the bench's workload, a sustained run of a
+program that uses every stage on random headers, one each ``clk`` cycle, at
+TT with the activity of every pin (100% annotated) and extracted wires.
+Glitch power is not counted. The figures of each level are given in the
+table below, from runs tile-pin-band-1 and top-route-5. The top's figure
+holds its eight tiles at the tile's own 35.74 mW each.
+
+============================ ================== ==================
+Figure                       Tile               Top (whole block)
+============================ ================== ==================
+Workload power               35.74 mW           295.15 mW
+Internal                     20.26 mW           4.30 mW
+Switching                    15.48 mW           4.88 mW
+Leakage                      0.011 mW           0.009 mW
+Clock network                4.46 mW            1.21 mW
+Tiles                        \-                 285.95 mW
+Workload length              3,782 ns           7,046 ns
+Drop limit (share of 0.7 V)  0.3%               2.1%
+Worst VDD drop               0.238% (1.67 mV),  1.815% (12.7 mV),
+                             cell hop_out826    tile 5's node
+Worst VSS drop               0.242% (1.69 mV),  1.824% (12.8 mV),
+                             cell hop_out212    tile 4's node
+============================ ================== ==================
+
+The internal, switching, leakage and clock rows of the top count its own
+cells only. The drop limit of 3% per rail holds at 1.25 times the
+workload's power, so each level's drop is judged at the workload's power
+against its share of 3% / 1.25 = 2.4%. The two levels together come to
+1.25 x (0.238 + 1.815) = 2.57% on VDD and 1.25 x (0.242 + 1.824) = 2.58% on
+VSS (``make targets``).
+
+The maps below show each rail's drop at every cell, from sign-off's
+voltage files (``make ir-maps``): the tile's VDD and VSS first, white at
+2.1 mV, then the top's VDD and VSS, white at 14.7 mV, with each tile's one
+node as a square. Sign-off draws a tile's current at one node on its centre
+line.
+
+.. image:: images/bpf_tile_drop_vdd.png
+   :alt: tile VDD drop map
+
+.. image:: images/bpf_tile_drop_vss.png
+   :alt: tile VSS drop map
+
+.. image:: images/bpf_array_drop_vdd.png
+   :alt: top VDD drop map
+
+.. image:: images/bpf_array_drop_vss.png
+   :alt: top VSS drop map

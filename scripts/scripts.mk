@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps
+.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps tile-clock
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -94,18 +94,32 @@ ir-estimate-array:
 	python3 scripts/ir_mesh.py $(IR_ESTIMATE_ARGS) --draw centre
 
 # ----------------------------------------------------------------------
+# Clock arrival at the tiles
+# ----------------------------------------------------------------------
+
+# The top's clock arrival at each tile's clock pin and their spread, a
+# figure only
+tile-clock: $(BUILD)/bpf_array/6_final.odb
+	@export $(ARRAY_ENV); $(call pnr_run,scripts/tile_clock_arrival.tcl,$(ARRAY_LOGS)/tile_clock_arrival.log) \
+	  || { tail -20 $(ARRAY_LOGS)/tile_clock_arrival.log; exit 1; }
+	@cat $(ARRAY_BUILD)/reports/tile_clock_arrival.txt
+
+# ----------------------------------------------------------------------
 # Drop maps
 # ----------------------------------------------------------------------
 
-# Each rail's drop at every cell and at each tile's one node, from the top's
-# sign-off, drawn white at the top's 2.1% share of 0.7 V
-IR_MAP_SCALE_MV := 14.7
-
+# Each rail's drop at every cell, and at each tile's one node in the top,
+# from each level's sign-off, drawn white at the level's share of 0.7 V
+# (0.3% in the tile, 2.1% in the top)
 doc/images/bpf_array_drop_%.png: $(ARRAY_SIGNOFF)/report.json scripts/ir_map.py
 	python3 scripts/ir_map.py $(ARRAY_SIGNOFF)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
-	  --supply $(if $(filter vdd,$*),0.7,0) --def $(BUILD)/bpf_array/6_final.def --scale-mv $(IR_MAP_SCALE_MV)
+	  --supply $(if $(filter vdd,$*),0.7,0) --def $(BUILD)/bpf_array/6_final.def --scale-mv 14.7
 
-ir-maps: doc/images/bpf_array_drop_vdd.png doc/images/bpf_array_drop_vss.png
+doc/images/bpf_tile_drop_%.png: $(BUILD)/signoff/bpf_tile/report.json scripts/ir_map.py
+	python3 scripts/ir_map.py $(BUILD)/signoff/bpf_tile/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
+	  --supply $(if $(filter vdd,$*),0.7,0) --def $(BUILD)/bpf_tile/6_final.def --scale-mv 2.1 --um-per-pixel 0.25
+
+ir-maps: $(foreach level,tile array,$(foreach rail,vdd vss,doc/images/bpf_$(level)_drop_$(rail).png))
 
 # ----------------------------------------------------------------------
 # Pin edge pictures

@@ -41,7 +41,7 @@ ci-early: place-tile synth-array
 
 # The project's own checks follow the sign-off runs, whose reports the
 # target check reads.
-SIGNOFF_STEPS := signoff-tile signoff-array xcheck scan-tile scan-array flat-timing-all targets
+SIGNOFF_STEPS := signoff-tile signoff-array xcheck scan-tile scan-array flat-timing-all tile-clock targets
 
 # Every step runs, and make fails after the last if any step failed.
 signoff:
