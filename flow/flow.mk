@@ -108,6 +108,12 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/common/stream_gds.py
 pin-order-tile: $(TILE_NETLIST)
 	python3 scripts/pin_order.py $(TILE_NETLIST) $(TILE_PINS)
 
+# The pin order written again from the netlist, which sign-off compares
+# with the committed one
+$(TILE_BUILD)/pins/bpf_tile.pins: $(TILE_NETLIST) scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $(TILE_NETLIST) $@
+
 floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 	@cat $(TILE_BUILD)/reports/2_1_floorplan.rpt
 	python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --pins $(TILE_PINS) \

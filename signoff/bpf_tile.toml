@@ -77,3 +77,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after placement"
+
+# ----------------------------------------------------------------------
+# Committed views rebuilt from the netlist
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "flow/tile/bpf_tile.pins"
+built     = "build/bpf_tile/pins/bpf_tile.pins"

@@ -51,7 +51,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi
 
-signoff-tile: route-tile views-tile
+signoff-tile: route-tile views-tile $(BUILD)/bpf_tile/pins/bpf_tile.pins
 	signoff run signoff/bpf_tile.toml -j $(THREADS)
 
 # The top signs off in one run. Its largest process is the decks' at about
