@@ -50,16 +50,50 @@ lost, and the host must reload it before it trusts any verdict. Counters are
 read low word first, which freezes the high word, and may be written or
 cleared in live traffic.
 
+The block's clock figures on the routed top at SS are given in the table
+below (run top-route-5). The tiles count with the insertion delay of their
+timing views.
+
+=================================== ===================
+Figure                              Value
+=================================== ===================
+``clk`` insertion, latest sink      608.2 ps
+``clk`` skew over all sinks         125.3 ps
+``clk`` arrival at the tiles        384.0 to 407.0 ps
+Spread between tiles                23.0 ps
+=================================== ===================
+
+The APB ports are timed with 5.0 ns of input and output delay against
+``pclk`` (10 ns), with a ``BUFx4`` driver and 5 fF of load.
+
 5 Test
 ======
 
-Scan uses ``scan_en`` with both clocks at 10 ns. Each tile's chains end at
-die pins on the die's outer edge beside that tile; the top's own chains and
-the one ``pclk`` chain end at the left edge. The chain lists come with the
-hand-off.
+Scan uses ``scan_en`` with both clocks at 10 ns. The block has 201 chains,
+given in the table below. Each tile's chains start and end at die pins on
+the die's long edge beside that tile, where four rows hold a buffer for
+each of them; the top's own chains, the one ``pclk`` chain and ``scan_en``
+are on the left edge. A flush takes 441 ``clk`` cycles and 289 ``pclk``
+cycles (``make scan-array``). The chain lists come with the hand-off.
+
+============================== ======== =================== ==============
+Chains                         Count    Flops each          Ports
+============================== ======== =================== ==============
+Tiles' (24 a tile)             192      340 to 341          0 to 191
+Top's own, ``clk``             8        269 to 270          192 to 199
+Top's own, ``pclk``            1        189                 200
+============================== ======== =================== ==============
 
 6 Physical
 ==========
+
+The signal pins lie on the left edge, alternately on M4 and M6 and 0.288 um
+long: the 289 ingress pins beside the bottom row of tiles, the 104 clock,
+reset, APB and top scan pins beside the spine, and the 284 egress pins
+beside the top row. The 384 scan pins of the tiles lie on M5 on the long
+edges, under each tile's south pins. Each tile has its chain and
+configuration pins on its north edge, facing the spine, on M3 and M5 in the
+order of ``flow/tile/bpf_tile.pins``, and its scan pins on its south edge.
 
 The block is 779.49 x 203.04 um and uses M1 to M7 for signals; M8 and M9
 carry power. Supply enters from VDD and VSS bumps in a 50 um checkerboard
@@ -130,3 +164,39 @@ line.
 
 .. image:: images/bpf_array_drop_vss.png
    :alt: top VSS drop map
+
+7 Views and constraints
+=======================
+
+Each level has one SDC (``constraints/bpf_tile.sdc``,
+``constraints/bpf_array.sdc``), which selects its mode from the environment
+variable ``SIGNOFF_MODE``: ``func`` holds ``scan_en`` low, ``shift`` runs
+both clocks at 10 ns for scan, and without it the layout flow's own mode
+applies. Sign-off times both modes at SS, TT and FF with 5% derates.
+
+The views that make builds now are given in the table below. Each tile
+Liberty corner is written in a session of its own, from the SDC without
+its driving cell. The top's LEF abstract and its Liberty views at SS, TT
+and FF, the top's SPEF at each corner, and one folder that gathers every
+view (``make handoff``) are not yet written.
+
+=================== ==================================================== ==================
+View                Tile                                                 Top
+=================== ==================================================== ==================
+GDS                 ``build/bpf_tile/6_final.gds``                       ``build/bpf_array/6_final.gds``,
+                                                                         tiles merged
+LEF abstract        ``build/bpf_tile/views/bpf_tile.lef``                not yet
+Liberty             ``build/bpf_tile/views/bpf_tile_{ss,tt,ff}.lib``     not yet
+Netlist             ``build/bpf_tile/views/bpf_tile.v``                  ``build/bpf_array/6_final.v``
+SPEF                ``build/bpf_tile/views/bpf_tile_{ss,tt,ff}.spef``    ``build/bpf_array/6_final.spef``
+Pin order           ``flow/tile/bpf_tile.pins``                          \-
+=================== ==================================================== ==================
+
+8 Status
+========
+
+Both levels are signed off: the tile in run tile-pin-band-1 and the top in
+run top-route-5, and one ``make signoff`` on a fresh clone rebuilt both and
+passed every step. DRC is judged on sign-off's sample of 328 of the top's
+1,638 windows and 36 of the tile's 108. Crosstalk is not analysed. The
+hand-off views marked "not yet" above are open.
