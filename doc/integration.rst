@@ -174,23 +174,29 @@ variable ``SIGNOFF_MODE``: ``func`` holds ``scan_en`` low, ``shift`` runs
 both clocks at 10 ns for scan, and without it the layout flow's own mode
 applies. Sign-off times both modes at SS, TT and FF with 5% derates.
 
-The views that make builds now are given in the table below. Each tile
-Liberty corner is written in a session of its own, from the SDC without
-its driving cell. The top's LEF abstract and its Liberty views at SS, TT
-and FF, the top's SPEF at each corner, and one folder that gathers every
-view (``make handoff``) are not yet written.
+``make handoff`` gathers every view of both levels into
+``build/handoff/bpf_tile`` and ``build/handoff/bpf_array``, as given in the
+table below, with one SDC copy for each mode that sets ``SIGNOFF_MODE``
+first. Each Liberty corner of either level is written in a session of its
+own, in the functional mode and from the SDC without its input driver. The
+top's timing models leave out the path exceptions that name ``-through`` or
+``-to`` points (the maximum delays between ``clk`` and ``pclk``), so they
+can be tighter than the block.
 
-=================== ==================================================== ==================
-View                Tile                                                 Top
-=================== ==================================================== ==================
-GDS                 ``build/bpf_tile/6_final.gds``                       ``build/bpf_array/6_final.gds``,
-                                                                         tiles merged
-LEF abstract        ``build/bpf_tile/views/bpf_tile.lef``                not yet
-Liberty             ``build/bpf_tile/views/bpf_tile_{ss,tt,ff}.lib``     not yet
-Netlist             ``build/bpf_tile/views/bpf_tile.v``                  ``build/bpf_array/6_final.v``
-SPEF                ``build/bpf_tile/views/bpf_tile_{ss,tt,ff}.spef``    ``build/bpf_array/6_final.spef``
-Pin order           ``flow/tile/bpf_tile.pins``                          \-
-=================== ==================================================== ==================
+=================== ===================================== =====================================
+View                Tile                                  Top
+=================== ===================================== =====================================
+GDS                 ``bpf_tile.gds``                      ``bpf_array.gds``, tiles merged
+LEF abstract        ``bpf_tile.lef``, pins on M3 and M5,  ``bpf_array.lef``
+                    supply pins on M6
+Liberty             ``bpf_tile_{ss,tt,ff}.lib``           ``bpf_array_{ss,tt,ff}.lib``
+Netlist             ``bpf_tile.v``                        ``bpf_array.v``
+SPEF                ``bpf_tile_{ss,tt,ff}.spef``          ``bpf_array_{ss,tt,ff}.spef``
+SDC                 ``bpf_tile_{func,shift}.sdc``         ``bpf_array_{func,shift}.sdc``
+Pin order           ``bpf_tile.pins``                     \-
+Scan chains         ``bpf_tile_scan_chains.txt``          ``bpf_array_scan_chains.txt``
+Bump feed points    \-                                    ``bpf_array.power.toml``
+=================== ===================================== =====================================
 
 8 Status
 ========
@@ -198,5 +204,4 @@ Pin order           ``flow/tile/bpf_tile.pins``                          \-
 Both levels are signed off: the tile in run tile-pin-band-1 and the top in
 run top-route-5, and one ``make signoff`` on a fresh clone rebuilt both and
 passed every step. DRC is judged on sign-off's sample of 328 of the top's
-1,638 windows and 36 of the tile's 108. Crosstalk is not analysed. The
-hand-off views marked "not yet" above are open.
+1,638 windows and 36 of the tile's 108. Crosstalk is not analysed.

@@ -63,7 +63,7 @@ TILE_VIEWS := $(TILE_BUILD)/views
 
 # tile_view CORNER TAG: one session a corner
 define tile_view
-$(TILE_VIEWS)/bpf_tile_$(2).lib $(TILE_VIEWS)/bpf_tile_$(2).spef: $(TILE_BUILD)/6_final.odb flow/tile/views.tcl $(TILE_LATE)
+$(TILE_VIEWS)/bpf_tile_$(2).lib $(TILE_VIEWS)/bpf_tile_$(2).spef &: $(TILE_BUILD)/6_final.odb flow/tile/views.tcl $(TILE_LATE)
 	@mkdir -p $(TILE_VIEWS)
 	@echo "tile: views at $(1)"
 	@export $(TILE_ENV) FLOW_CORNER=$(1) TIMING_VIEW=1; $$(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/views_$(2).log) \

@@ -34,7 +34,7 @@ ARRAY_ENV := FLOW_CONFIG=$(ARRAY_CONFIG) FLOW_BUILD=$(ARRAY_BUILD) FLOW_NETLIST=
 ARRAY_COMMON  := flow/common/setup.tcl $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
 ARRAY_CORNERS := flow/common/corners.tcl flow/array/corners.tcl $(TILE_LIB_FAST)
 
-.PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array picture-readme gds-array final-array
+.PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array picture-readme gds-array final-array views-array handoff
 
 $(ARRAY_BUILD)/%.odb $(ARRAY_BUILD)/bpf_tile.lef: PNR_THREADS = $(ARRAY_THREADS)
 
@@ -158,3 +158,66 @@ $(ARRAY_BUILD)/6_final.gds: $(ARRAY_BUILD)/6_final.def scripts/merge_gds.py $(TI
 	@grep -v Warning $(ARRAY_LOGS)/merge_gds.log
 
 gds-array: $(ARRAY_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+ARRAY_VIEWS := $(ARRAY_BUILD)/views
+
+# The functional SDC without its input drivers, as the tile's views take it
+$(ARRAY_VIEWS)/view.sdc: constraints/bpf_array.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+# array_view CORNER TAG: one session a corner
+define array_view
+$(ARRAY_VIEWS)/bpf_array_$(2).lib $(ARRAY_VIEWS)/bpf_array_$(2).spef &: $(ARRAY_BUILD)/6_final.odb flow/array/views.tcl \
+    $(ARRAY_VIEWS)/view.sdc $(TILE_VIEWS)/bpf_tile_$(2).lib
+	@echo "array: views at $(1)"
+	@export $(ARRAY_ENV) FLOW_CORNER=$(1) FLOW_TILE_VIEWS=$(TILE_VIEWS) FLOW_VIEW_SDC=$(ARRAY_VIEWS)/view.sdc; \
+	  $$(call pnr_run,flow/array/views.tcl,$(ARRAY_LOGS)/views_$(2).log) || { tail -20 $(ARRAY_LOGS)/views_$(2).log; exit 1; }
+endef
+
+$(eval $(call array_view,slow,ss))
+$(eval $(call array_view,typical,tt))
+$(eval $(call array_view,fast,ff))
+
+$(ARRAY_VIEWS)/bpf_array.lef $(ARRAY_VIEWS)/bpf_array.v: $(ARRAY_VIEWS)/bpf_array_tt.lib ;
+
+ARRAY_VIEW_FILES := $(foreach tag,ss tt ff,$(ARRAY_VIEWS)/bpf_array_$(tag).lib $(ARRAY_VIEWS)/bpf_array_$(tag).spef) \
+                    $(ARRAY_VIEWS)/bpf_array.lef $(ARRAY_VIEWS)/bpf_array.v
+
+views-array: $(ARRAY_VIEW_FILES)
+
+# ----------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------
+
+# Every view of both levels in one folder. Each level's SDC selects its
+# mode from SIGNOFF_MODE, so each mode's copy sets it first.
+HANDOFF := $(BUILD)/handoff
+
+define handoff_sdc
+	@mkdir -p $(@D)
+	{ printf '# %s mode of %s, written by make handoff\nset ::env(SIGNOFF_MODE) %s\n\n' $(2) $(notdir $(1)) $(2); cat $(1); } > $@
+endef
+
+$(HANDOFF)/bpf_tile/bpf_tile_%.sdc: constraints/bpf_tile.sdc
+	$(call handoff_sdc,$<,$*)
+
+$(HANDOFF)/bpf_array/bpf_array_%.sdc: constraints/bpf_array.sdc
+	$(call handoff_sdc,$<,$*)
+
+HANDOFF_TILE := $(BUILD)/bpf_tile/6_final.gds $(filter-out %.sdc,$(TILE_VIEW_FILES)) $(BUILD)/bpf_tile/scan_chains.txt
+HANDOFF_TOP  := $(ARRAY_BUILD)/6_final.gds $(ARRAY_VIEW_FILES) $(ARRAY_BUILD)/scan_chains.txt signoff/bpf_array.power.toml
+
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP) $(foreach level,bpf_tile bpf_array,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+	@mkdir -p $(HANDOFF)/bpf_tile $(HANDOFF)/bpf_array
+	cp $(HANDOFF_TILE) $(HANDOFF)/bpf_tile/
+	cp $(HANDOFF_TOP) $(HANDOFF)/bpf_array/
+	mv $(HANDOFF)/bpf_tile/6_final.gds $(HANDOFF)/bpf_tile/bpf_tile.gds
+	mv $(HANDOFF)/bpf_array/6_final.gds $(HANDOFF)/bpf_array/bpf_array.gds
+	mv $(HANDOFF)/bpf_tile/scan_chains.txt $(HANDOFF)/bpf_tile/bpf_tile_scan_chains.txt
+	mv $(HANDOFF)/bpf_array/scan_chains.txt $(HANDOFF)/bpf_array/bpf_array_scan_chains.txt
+	@ls -l $(HANDOFF)/bpf_tile $(HANDOFF)/bpf_array
