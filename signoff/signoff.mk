@@ -6,7 +6,7 @@ CI_OUT   := $(BUILD)/ci
 LEVELS   := bpf_tile bpf_array
 FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: test ci-function ci-layout ci-early signoff signoff-tile signoff-array power-sources
+.PHONY: test ci-function ci-layout ci-early signoff signoff-tile signoff-array power-sources release
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -51,15 +51,19 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi
 
+# SIGNOFF_ARGS = --release applies the release bars, under which nothing
+# may be open.
+SIGNOFF_ARGS ?=
+
 signoff-tile: route-tile views-tile $(BUILD)/bpf_tile/pins/bpf_tile.pins
-	signoff run signoff/bpf_tile.toml -j $(THREADS)
+	signoff run signoff/bpf_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The top signs off in one run. Its largest process is the decks' at about
 # 11 GB, because the top times its tiles by their Liberty views.
 ARRAY_SIGNOFF := $(BUILD)/signoff/bpf_array
 
 signoff-array: route-tile views-tile gds-array signoff/bpf_array.power.toml
-	signoff run signoff/bpf_array.toml -j $(THREADS)
+	signoff run signoff/bpf_array.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The bumps that feed the top's grid are written by its power grid stage.
 # The committed copy must match them.
@@ -72,3 +76,13 @@ signoff/bpf_array.power.toml: $(BUILD)/bpf_array/2_floorplan.odb
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed: commit it"; fi
 
 power-sources: signoff/bpf_array.power.toml
+
+# ----------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------
+
+# Run from a clean checkout: both levels from the RTL, their sign-off
+# under the release bars, the own checks, and the views handed over.
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) handoff
