@@ -144,3 +144,11 @@ doc/images/bpf_array_pin_edge.png: $(BUILD)/bpf_array/6_final.gds scripts/edge_p
 	$(call edge_picture,$<,$@,$(EDGE_TOP))
 
 picture-pin-edge: doc/images/bpf_tile_pin_edge.png doc/images/bpf_array_pin_edge.png
+
+# ----------------------------------------------------------------------
+# Directed test cases of both benches
+# ----------------------------------------------------------------------
+
+.PHONY: cases
+cases:
+	python3 scripts/make_cases.py --out tests/cases
