@@ -56,7 +56,9 @@
     "inc": [
       "tb/array"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

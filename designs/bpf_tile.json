@@ -31,7 +31,9 @@
       "tb/bpf_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=random +seed=1",
