@@ -152,3 +152,12 @@ picture-pin-edge: doc/images/bpf_tile_pin_edge.png doc/images/bpf_array_pin_edge
 .PHONY: cases
 cases:
 	python3 scripts/make_cases.py --out tests/cases
+
+# The committed cases must be what the script writes.
+.PHONY: cases-check
+cases-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	@python3 scripts/make_cases.py --out $(BUILD)/cases > /dev/null
+	@diff -r tests/cases $(BUILD)/cases > $(BUILD)/cases.diff \
+	  || { head -20 $(BUILD)/cases.diff; echo "tests/cases differs from scripts/make_cases.py: run make cases"; exit 1; }
+	@echo "cases-check: tests/cases matches its generator"

@@ -12,7 +12,7 @@ FUNCTION := lock,design,bench,coverage,mutants
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: ci-function ci-layout ci-early xcheck scan-tile targets-tile
+test: cases-check ci-function ci-layout ci-early xcheck scan-tile targets-tile
 	@echo "CI: every check passed"
 
 # Specification, bench and mutants of each level
