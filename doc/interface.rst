@@ -232,8 +232,11 @@ A snapshot presented with ``in_valid`` = 1 at rising edge n leaves with
 by ``cfg_we[k]`` at rising edge n executes the new word on every snapshot
 that enters the tile at edge n or later. The result of a snapshot already
 inside the tile at edge n is undefined (the array loads words only while it is
-drained). ``rst_n`` = 0 at an edge clears every
-valid bit and sets every instruction word to the no-operation.
+drained). Every stage whose ``cfg_we`` bit is 1 at an edge loads
+``cfg_wdata``, so several stages can take one word at once, and a stage of
+the other kind holds it as a no-operation. ``rst_n`` = 0 at an edge clears
+every valid bit and sets every instruction word to the no-operation, and a
+load at the same edge is lost.
 
 5 Array ports
 =============
@@ -335,8 +338,10 @@ staging. A write to a ``_HI`` address of the same word, with the staged flag
 set, commits the high and staged low data together. A ``_HI`` write to any
 other word, or with the flag clear, ends with PSLVERR and changes nothing. Every
 ``_HI`` write clears the staged flag, whatever its outcome, and ``presetn``
-clears it. A write to an address that is not mapped, and every read, leave
-the staged flag and the staged word unchanged.
+clears it. A write to ``STATUS`` or to an address that is not mapped, and
+every read, leave the staged flag and the staged word unchanged. A main reset
+leaves them unchanged too, so a ``_HI`` write after the reset commits a
+``_LO`` word written before it.
 
 A commit needs the main domain, and the APB slave inserts wait states until
 the main domain answers. It ends with PSLVERR, and changes nothing, in these
@@ -350,8 +355,11 @@ cases:
 
 The array is drained from the ``ARRAY_LATENCY`` + 1st edge after the last
 accepted packet on; a commit at an earlier edge is refused. A packet accepted at any edge after the commit
-is applied sees the new word in every stage. Counter commits are accepted
-whenever the main domain is out of reset, also in live traffic.
+is applied sees the new word in every stage, and a packet accepted at the
+commit's own edge refuses it and sees the old word. An ``INSN_HI`` write that
+ends with OKAY has therefore reached every packet accepted after its transfer
+began. Counter commits are accepted whenever the main domain is out of
+reset, also in live traffic.
 
 6.3 Counters
 ------------
@@ -374,7 +382,11 @@ change the frozen word.
 
 A counter increments at the edge that samples ``out_valid`` = 1 at the egress
 register's output, and a counter write is compared with the increment at
-that edge.
+that edge. A ``COUNT_LO`` read taken at the edge of an increment of the same
+counter returns the count before that increment. The host cannot see which
+edge the read is taken at. It can rely on the value counting every packet
+that left before the transfer's setup phase and none that left after the
+transfer completed, and on its two words belonging to one count.
 
 6.4 Instruction words
 ---------------------
@@ -402,7 +414,63 @@ others                  R      zero
 
 ``RESET_SEEN`` is set to one by ``presetn`` and by every main reset, and a
 write of one to bit 1 clears it. A write to ``STATUS`` never ends with
-PSLVERR.
+PSLVERR. Either reset sets the bit at every ``pclk`` edge while it lasts, and
+this wins over a clear at the same edge, so a clear whose transfer starts before
+``rst_n`` rises leaves ``RESET_SEEN`` at 1 once the main reset has ended. A
+clear that the master holds through ``presetn`` is served after it, as
+section 7.2 gives, and clears the bit.
+
+``MAIN_RESET`` follows ``rst_n`` through a two-flop synchronizer in the
+``pclk`` domain. Let rising edge k of ``pclk`` be the k-th after ``rst_n``
+changes. A read whose setup phase ends at edge 2 or earlier returns the old
+value, one that ends at edge 4 or later returns the new value, and one that
+ends at edge 3 can return either.
+
+6.6 Coincident requests
+-----------------------
+
+APB carries one transfer at a time, so two host accesses never meet. A host
+access can meet packet traffic or a reset, and a staged or frozen word can
+meet later accesses. The outcome of each case is given in the table below,
+with the testbench run that checks it (``tile`` marks the tile testbench,
+every other run is the array's). Where the outcome rests on the phase of a
+synchronizer, the order is free within the bounds given in sections 6.2 to
+7.2.
+
+====================================================== ============================================== ======================
+Case                                                   Outcome                                        Run
+====================================================== ============================================== ======================
+``cfg_we`` and ``rst_n`` = 0 at one edge               The reset wins and the load is lost            tile ``test=reset``
+``cfg_we[k]`` and ``in_valid`` at one edge             The entering snapshot runs the new word        tile ``test=config``
+Several ``cfg_we`` bits at one edge                    Each of those stages loads ``cfg_wdata``       tile ``test=config``
+``INSN_HI`` commit and a packet at its edge            PSLVERR, the packet runs the old word          ``test=registers``
+``INSN_HI`` commit and a packet at a later edge        OKAY, the packet runs the new word             ``test=registers``
+Counter commit and an increment of that counter        The written value is loaded and the            ``test=counters``
+                                                       increment is lost
+Counter commit and an increment of another             Both take effect                               ``test=counters``
+``COUNT_LO`` read and an increment of that counter     The count before the increment, with both      ``test=counters``
+                                                       words from one count
+``STATUS`` access and packet traffic                   No interaction, reads take no wait states      ``test=reset_traffic``
+Counter commit or ``COUNT_LO`` read, fall of ``rst_n`` OKAY or PSLVERR, a refused read freezes        ``test=reset_sweep``
+                                                       nothing, and counters read zero after
+``INSN_HI`` commit and the fall of ``rst_n``           OKAY or PSLVERR, and every stage holds the     ``test=reset_sweep``
+                                                       no-operation after the reset
+Increment and the main reset at the counters           The reset wins and counters read zero          ``test=reset_traffic``
+``STATUS`` read and the main reset                     ``MAIN_RESET`` changes at edge 3 or 4, with no ``test=registers``
+                                                       wait states
+``STATUS`` read and ``presetn``                        Served after ``presetn``, ``RESET_SEEN`` = 1   ``test=reset_open``
+Clear of ``RESET_SEEN`` and a main reset               The set wins and ``RESET_SEEN`` reads 1 after  ``test=registers``
+                                                       the reset
+Clear of ``RESET_SEEN`` held through ``presetn``       Served after ``presetn``, the bit is clear     ``test=reset_open``
+``_LO``, ``_LO`` of the same word, ``_HI``             The second low word is committed               ``test=registers``
+``_LO``, ``_LO`` of another word, ``_HI``              PSLVERR and the flag is cleared, so the other  ``test=registers``
+                                                       word's ``_HI`` is refused too
+``_LO``, ``_HI`` of another word                       PSLVERR, the flag is cleared                   ``test=registers``
+``_LO``, reads, ``STATUS`` or unmapped writes, ``_HI`` Staging kept and the ``_HI`` commits           ``test=registers``
+``_LO``, main reset, ``_HI``                           Staging kept and the ``_HI`` commits           ``test=registers``
+``_LO``, ``presetn``, ``_HI``                          Staging cleared and the ``_HI`` is refused     ``test=registers``
+``COUNT_LO`` read, counter write, ``COUNT_HI`` read    The frozen word, not the written one           ``test=registers``
+====================================================== ============================================== ======================
 
 7 Resets
 ========
@@ -428,7 +496,10 @@ the host polls ``STATUS`` for it.
 
 The reset reaches the egress and the counters through the synchronizer and
 the reset pipeline, so packets already in the chain can still leave, and be
-counted, for up to 10 edges after ``rst_n`` falls.
+counted, for up to 10 edges after ``rst_n`` falls. An increment at the edge
+at which the reset reaches the counters is lost. A counter commit or
+``COUNT_LO`` read whose transfer spans the fall of ``rst_n`` may end with OKAY
+or PSLVERR, and every counter reads zero after the reset in either case.
 
 ``rst_n`` must stay low for at least 16 ``clk`` periods and 5 ``pclk``
 periods, whichever is longer (50 ns at the nominal clocks); this covers the
