@@ -451,10 +451,10 @@ Counter commit and an increment of another             Both take effect         
 ``COUNT_LO`` read and an increment of that counter     The count before the increment, with both      ``test=counters``
                                                        words from one count
 ``STATUS`` access and packet traffic                   No interaction, reads take no wait states      ``test=reset_traffic``
-Counter commit or ``COUNT_LO`` read, fall of ``rst_n`` OKAY or PSLVERR, a refused read freezes        ``test=reset_sweep``
-                                                       nothing, and counters read zero after
-``INSN_HI`` commit and the fall of ``rst_n``           OKAY or PSLVERR, and every stage holds the     ``test=reset_sweep``
-                                                       no-operation after the reset
+Counter commit or ``COUNT_LO`` read, fall of ``rst_n`` A refused read freezes nothing and counters    ``test=reset_sweep``
+                                                       read zero after the reset
+``INSN_HI`` commit and the fall of ``rst_n``           Every stage holds the no-operation after the   ``test=reset_sweep``
+                                                       reset
 Increment and the main reset at the counters           The reset wins and counters read zero          ``test=reset_traffic``
 ``STATUS`` read and the main reset                     ``MAIN_RESET`` changes at edge 3 or 4, with no ``test=registers``
                                                        wait states
@@ -497,9 +497,7 @@ the host polls ``STATUS`` for it.
 The reset reaches the egress and the counters through the synchronizer and
 the reset pipeline, so packets already in the chain can still leave, and be
 counted, for up to 10 edges after ``rst_n`` falls. An increment at the edge
-at which the reset reaches the counters is lost. A counter commit or
-``COUNT_LO`` read whose transfer spans the fall of ``rst_n`` may end with OKAY
-or PSLVERR, and every counter reads zero after the reset in either case.
+at which the reset reaches the counters is lost.
 
 ``rst_n`` must stay low for at least 16 ``clk`` periods and 5 ``pclk``
 periods, whichever is longer (50 ns at the nominal clocks); this covers the
