@@ -358,8 +358,8 @@ accepted packet on; a commit at an earlier edge is refused. A packet accepted at
 is applied sees the new word in every stage, and a packet accepted at the
 commit's own edge refuses it and sees the old word. An ``INSN_HI`` write that
 ends with OKAY has therefore reached every packet accepted after its transfer
-began. Counter commits are accepted whenever the main domain is out of
-reset, also in live traffic.
+began, up to the next main reset. Counter commits are accepted whenever the
+main domain is out of reset, also in live traffic.
 
 6.3 Counters
 ------------
