@@ -21,7 +21,8 @@ holds the fixed rules. Runs named in the last column are the testbench runs
 
 The findings on the first plan, with their fixes, are given in the table
 below. Severity is high where the case loses packets, program or timing
-closure, and medium where it gives a wrong or unobservable result.
+closure, medium where it gives a wrong or unobservable result, and low where
+the result is wrong but the host is told of it.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,13 @@ below.
      - medium
      - A hold and setup repair stage on the extracted routed top.
      - sign-off ``slack`` (run top-route-5)
+   * - 24
+     - A commit that the main domain applies in the first ``clk`` edges after
+       ``rst_n`` falls is acknowledged and ends with OKAY, while the interface
+       specification promised PSLVERR. A ``COUNT_LO`` read answered in the
+       same window can return a word other than the count.
+     - low
+     - The specification states the race and its bound in ``pclk`` edges.
+       The reset clears the word and ``RESET_SEEN`` records it. RTL
+       unchanged.
+     - array ``reset_sweep``

@@ -347,11 +347,13 @@ A commit needs the main domain, and the APB slave inserts wait states until
 the main domain answers. It ends with PSLVERR, and changes nothing, in these
 cases:
 
-- the main domain is in reset, or enters reset while the commit waits for its
-  answer (a commit applied just before the reset also ends with PSLVERR, and
-  the reset clears it in either case);
+- the main domain is in reset when the commit starts, or the main reset
+  reaches the APB slave while the commit waits for its answer;
 - for ``INSN_HI``: the array is not drained, or ``in_valid`` is 1 at the edge
   at which the commit would apply.
+
+A commit that is waiting when ``rst_n`` falls can also end with OKAY, and the
+reset then clears the word that it wrote. Section 7.1 gives the bound.
 
 The array is drained from the ``ARRAY_LATENCY`` + 1st edge after the last
 accepted packet on; a commit at an earlier edge is refused. A packet accepted at any edge after the commit
@@ -451,10 +453,14 @@ Counter commit and an increment of another             Both take effect         
 ``COUNT_LO`` read and an increment of that counter     The count before the increment, with both      ``test=counters``
                                                        words from one count
 ``STATUS`` access and packet traffic                   No interaction, reads take no wait states      ``test=reset_traffic``
-Counter commit or ``COUNT_LO`` read, fall of ``rst_n`` A refused read freezes nothing and counters    ``test=reset_sweep``
-                                                       read zero after the reset
-``INSN_HI`` commit and the fall of ``rst_n``           Every stage holds the no-operation after the   ``test=reset_sweep``
-                                                       reset
+Counter commit or ``COUNT_LO`` read, fall of ``rst_n`` OKAY up to the bound of section 7.1, then      ``test=reset_sweep``
+                                                       PSLVERR. Counters read zero after the reset.
+                                                       A refused read freezes nothing, and a read
+                                                       that ends with OKAY in the window can freeze
+                                                       an undefined word
+``INSN_HI`` commit and the fall of ``rst_n``           OKAY up to the bound of section 7.1, then      ``test=reset_sweep``
+                                                       PSLVERR. Every stage holds the no-operation
+                                                       after the reset
 Increment and the main reset at the counters           The reset wins and counters read zero          ``test=reset_traffic``
 ``STATUS`` read and the main reset                     ``MAIN_RESET`` changes at edge 3 or 4, with no ``test=registers``
                                                        wait states
@@ -486,10 +492,27 @@ the ``pclk`` domain. While it is low:
   leaves;
 - every instruction word becomes the no-operation, and every counter zero;
 - ``out_verdict`` and ``out_redirect`` become zero;
-- APB accesses that need the main domain end at once with PSLVERR; an access
-  that was waiting for the main domain ends with PSLVERR;
+- APB accesses that need the main domain end with PSLVERR, apart from the
+  race at the fall of ``rst_n`` given below;
 - ``MAIN_RESET`` reads 1 and ``RESET_SEEN`` is held at 1, so a write that
   clears it has no effect until the reset ends.
+
+An access that needs the main domain and is waiting when ``rst_n`` falls
+races the reset, and either order can win. The main domain still applies a
+request at the first three rising edges of ``clk`` after the fall and
+acknowledges it. Let edge k be the k-th rising edge of ``pclk`` after
+``rst_n`` falls. Such an access can end with OKAY when ``apb_ready`` is sampled
+1 at edge 4 or earlier, and every access that ends at edge 5 or later ends
+with PSLVERR. An access that starts after ``rst_n`` falls ends with PSLVERR.
+These bounds allow one edge more than a zero-delay simulation takes, for the
+synchronizers sampling ``rst_n`` one edge late.
+
+A commit that ends with OKAY in this window is cleared by the reset like every
+other word. A ``COUNT_LO`` read that ends with OKAY at edge 2 or later can
+return a value other than the count, and ``COUNT_HI`` then returns an
+undefined frozen word until the next ``COUNT_LO`` read or ``presetn``.
+``RESET_SEEN`` is set in every case, which tells the host to discard such a
+value and reload the program.
 
 Accesses that need the main domain succeed again once ``MAIN_RESET`` reads 0;
 the host polls ``STATUS`` for it.
