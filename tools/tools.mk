@@ -16,7 +16,7 @@ SYNTH_LIBS    := $(foreach vt,$(SYNTH_VT),\
 
 RTL_FILES ?= rtl/bpf_pkg.sv $(filter-out rtl/bpf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth-tile synth-array synth-trial eqcheck-tile FORCE
+.PHONY: synth-tile synth-array synth-trial equiv-tile FORCE
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -69,15 +69,15 @@ synth-trial: $(TRIAL_DIR)/1_synth.v
 # The checker refuses a path through a link (build/ is one) and inputs in
 # its own folder, so it runs in the real folder with its inputs in in/.
 EQCHECK_TILE    := $(BUILD)/bpf_tile/eqcheck
-EQCHECK_NETLIST ?= $(BUILD)/bpf_tile/1_synth.v
+EQUIV_NETLIST ?= $(BUILD)/bpf_tile/1_synth.v
 EQCHECK_BUDGET  ?= 3600
 
-eqcheck-tile: $(EQCHECK_NETLIST) $(BUILD)/bpf_tile/1_synth.v
+equiv-tile: $(EQUIV_NETLIST) $(BUILD)/bpf_tile/1_synth.v
 	rm -rf $(EQCHECK_TILE)
 	mkdir -p $(EQCHECK_TILE)/in
 	gatesyn ref --top bpf_tile $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQCHECK_TILE)/in/ref.found -o $(EQCHECK_TILE)/in/ref.v $(RTL_FILES) 2> $(EQCHECK_TILE)/ref.log
-	tclsh tools/eqcheck/drop_ports.tcl $(EQCHECK_NETLIST) $(EQCHECK_TILE)/in/net.v scan_out
+	tclsh tools/eqcheck/drop_ports.tcl $(EQUIV_NETLIST) $(EQCHECK_TILE)/in/net.v scan_out
 	cp -r $(BUILD)/bpf_tile/stages $(EQCHECK_TILE)/in/stages
 	tclsh tools/eqcheck/write_job.tcl $(EQCHECK_TILE) bpf_tile clk $(SYNTH_THREADS) $(EQCHECK_BUDGET) $(SYNTH_LIBS)
 	cd $$(realpath $(EQCHECK_TILE)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
