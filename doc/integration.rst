@@ -48,7 +48,10 @@ the commit cycle, or the main domain in reset); the host then writes both
 halves again. ``STATUS.RESET_SEEN`` set means that the program may have been
 lost, and the host must reload it before it trusts any verdict. Counters are
 read low word first, which freezes the high word, and may be written or
-cleared in live traffic.
+cleared in live traffic. A transfer that is waiting when ``rst_n`` falls can
+still end with OKAY, and a counter value read so is undefined (interface
+specification, section 7.1), so the host reads ``RESET_SEEN`` after each
+batch of counter reads and discards the batch when it is set.
 
 The block's clock figures on the routed top at SS are given in the table
 below (run top-route-5). The tiles count with the insertion delay of their

@@ -92,7 +92,7 @@ met with 11 ps.
 4 Equivalence
 =============
 
-``make eqcheck-tile`` proved the tile netlist equal to the RTL with
+``make equiv-tile`` proved the tile netlist equal to the RTL with
 ``scan_en`` at 0 and the scan outputs removed, in 7 s:
 
 .. code-block:: text

@@ -187,6 +187,6 @@ judged again; hold repair on extracted wires at the top, as the tile's
 the tiles' M3 and M5 pins through the last M4 and M6 tracks over the
 edge; and rows for the scan-input buffers beside the tiles' outer edges,
 so that those nets no longer cross the tiles. The tile's scan shift bench
-fails chain 0 when built with Verilator (47 of 102 bits) while Poppy and
+fails chain 0 when built with Verilator (47 of 102 bits) while the event simulator and
 Icarus pass all 24 chains on the same netlist; the cause was not found,
-and the project's scan checks run in Poppy.
+and the project's scan checks run in the event simulator.

@@ -25,7 +25,7 @@ ci-function:
 # The tile through placement, the floorplan targets, and the placed
 # netlist proved equal to the RTL
 ci-layout: ci-tile place-tile
-	$(MAKE) eqcheck-tile EQCHECK_NETLIST=$(BUILD)/bpf_tile/3_place.v
+	$(MAKE) equiv-tile EQUIV_NETLIST=$(BUILD)/bpf_tile/3_place.v
 
 # Constraints of each level on what it has: the placed tile and the
 # synthesized top
