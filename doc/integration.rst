@@ -184,7 +184,9 @@ first. Each Liberty corner of either level is written in a session of its
 own, in the functional mode and from the SDC without its input driver. The
 top's timing models leave out the path exceptions that name ``-through`` or
 ``-to`` points (the maximum delays between ``clk`` and ``pclk``), so they
-can be tighter than the block.
+can be tighter than the block. The kit's extraction rules have one RC
+corner, so the three SPEF files of a level carry the same parasitics, as
+sign-off's own extraction does at each corner.
 
 =================== ===================================== =====================================
 View                Tile                                  Top
@@ -205,6 +207,10 @@ Bump feed points    \-                                    ``bpf_array.power.toml
 ========
 
 Both levels are signed off: the tile in run tile-pin-band-1 and the top in
-run top-route-5, and one ``make signoff`` on a fresh clone rebuilt both and
-passed every step. DRC is judged on sign-off's sample of 328 of the top's
-1,638 windows and 36 of the tile's 108. Crosstalk is not analysed.
+run top-route-5. Release 1.0 is commit a6fd8e9, on which ``make release``
+from a fresh clone rebuilt both levels, passed both sign-offs under the
+release bars and every own check, and built the views of section 7
+(run release-1.0). DRC is judged on sign-off's samples of windows,
+given in that record. Crosstalk is not analysed. A ``COUNT_LO`` read that
+meets the fall of ``rst_n`` can return an undefined value with OKAY, as
+section 4 says.

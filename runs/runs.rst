@@ -35,4 +35,6 @@ top-route-3        7f05cdd  sign-off     +70.9     0        +0.6    0         6 
 top-route-4        40f696d  sign-off     +70.6     0        -3.0    0         38     3,496.3      top_route_4.rst
 tile-pin-band-1    a80389c  sign-off     +41.0     0        +7.7    0         0      5,276.9      tile_pin_band_1.rst
 top-route-5        d569844  sign-off     +95.6     0        +16.2   0         0      3,586.1      top_route_5.rst
+release-1.0 tile   a6fd8e9  release      +41.0     0        +7.7    0         0      5,276.9      release_1_0.rst
+release-1.0 top    a6fd8e9  release      +95.6     0        +16.2   0         0      3,586.1      release_1_0.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
