@@ -75,6 +75,19 @@ same way (1 h 15 min 51 s).
 DRC is judged on a sample of windows. The release run drew 36 of the
 tile's 108 windows and 328 of the top's 1,638. 34,696 markers in the tile
 and 619,963 in the top lie in rules that stock blocks also break, which
-sign-off does not judge. Crosstalk is not analysed. One control mutant of
-the top survives (survivor 103, a tile's valid reset), which the bar
-allows.
+sign-off does not judge.
+
+Further draws on the release databases, each a DRC run of sign-off alone
+with another seed, are given in the table below. Every draw passed. The
+overlap between draws was not measured, so the share of windows run is
+not known.
+
+======== ============ ================ ==============================
+Level    Seeds        Windows a draw   Markers in unjudged rules
+======== ============ ================ ==============================
+Tile     1 to 7       36 of 108        33,346 to 35,393
+Top      1 to 4       328 of 1,638     608,547 to 625,673
+======== ============ ================ ==============================
+
+Crosstalk is not analysed. One control mutant of the top survives
+(survivor 103, a tile's valid reset), which the bar allows.
