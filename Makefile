@@ -12,6 +12,7 @@ all: test
 include $(sort $(wildcard tools/*.mk))
 -include tb/tile.mk
 -include tb/array.mk
+-include tb/scan/verilator_case.mk
 -include flow/flow.mk
 -include flow/array/array.mk
 -include scripts/scripts.mk

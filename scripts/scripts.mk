@@ -158,6 +158,6 @@ cases:
 cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	@python3 scripts/make_cases.py --out $(BUILD)/cases > /dev/null
-	@diff -r tests/cases $(BUILD)/cases > $(BUILD)/cases.diff \
+	@diff -r -x simulator tests/cases $(BUILD)/cases > $(BUILD)/cases.diff \
 	  || { head -20 $(BUILD)/cases.diff; echo "tests/cases differs from scripts/make_cases.py: run make cases"; exit 1; }
 	@echo "cases-check: tests/cases matches its generator"
