@@ -218,6 +218,44 @@ below.
        same window can return a word other than the count.
      - low
      - The specification states the race and its bound in ``pclk`` edges.
-       The reset clears the word and ``RESET_SEEN`` records it. RTL
-       unchanged.
-     - array ``reset_sweep``
+       The reset clears the word and ``RESET_SEEN`` records it. Release
+       1.1 holds off the handshake's capture while the main domain is in
+       reset, so the data register keeps the count that the read took until
+       the APB slave takes it. Release 1.0 left the RTL unchanged and
+       stated the undefined value.
+     - array ``reset_sweep`` with every read that ends with OKAY checked
+       against the count (``make bench-array-eco``), whose two runs fail on
+       the release 1.0 RTL (``make bench-array-eco-on-base``)
+   * - 25
+     - The plan of release 1.1 rebuilds the base from the frozen sources but
+       gives no way to show that the rebuilt tile and top are release 1.0's.
+     - medium
+     - The hashes of release 1.0's DEFs and text views and a layout digest of
+       each GDS are kept in the repository, and make checks the rebuilt base
+       against them before the ECO. The tile of 1.1 is checked the same way.
+     - ``make identity-base`` (runs eco-1 and release-1.1), seen to fail on a
+       changed DEF, a moved shape and a missing view
+   * - 26
+     - The patched RTL and bench would be synthesized and simulated in place,
+       over the base's synthesis netlist, whose content is hashed into the
+       top's floorplan stage, so the base would no longer rebuild.
+     - high
+     - The patch is applied to a copy in the build folder, which is
+       synthesized to its own folder with its own design description.
+     - ``make ci-eco`` in CI; identity of the base after the ECO's synthesis
+       (run release-1.1)
+   * - 27
+     - An ECO made inside the layout flow's repair stage is lost when that
+       stage is redone, or the repair is redone around it.
+     - medium
+     - A stage of its own opens the final top after the repair stage, which
+       is not run again, and saves its own database.
+     - ``frozen`` in the ECO's sign-off, placement and clock tree unchanged
+       (runs eco-1 and release-1.1)
+   * - 28
+     - The ECO's size binds nothing, so a flow change could move or replace
+       base cells and still pass.
+     - medium
+     - The ECO's sign-off configuration bounds cells added, removed and moved
+       and nets rerouted.
+     - ``goals`` in the ECO's sign-off (runs eco-1 and release-1.1)

@@ -49,9 +49,11 @@ halves again. ``STATUS.RESET_SEEN`` set means that the program may have been
 lost, and the host must reload it before it trusts any verdict. Counters are
 read low word first, which freezes the high word, and may be written or
 cleared in live traffic. A transfer that is waiting when ``rst_n`` falls can
-still end with OKAY, and a counter value read so is undefined (interface
-specification, section 7.1), so the host reads ``RESET_SEEN`` after each
-batch of counter reads and discards the batch when it is set.
+still end with OKAY. From release 1.1 a counter read that does so returns the
+count from before the reset, with both words from that count (interface
+specification, section 7.1). A 1.0 part can return an undefined value there,
+so a host that may meet one reads ``RESET_SEEN`` after each batch of counter
+reads and discards the batch when it is set.
 
 The block's clock figures on the routed top at SS are given in the table
 below (run top-route-5). The tiles count with the insertion delay of their

@@ -455,9 +455,10 @@ Counter commit and an increment of another             Both take effect         
 ``STATUS`` access and packet traffic                   No interaction, reads take no wait states      ``test=reset_traffic``
 Counter commit or ``COUNT_LO`` read, fall of ``rst_n`` OKAY up to the bound of section 7.1, then      ``test=reset_sweep``
                                                        PSLVERR. Counters read zero after the reset.
-                                                       A refused read freezes nothing, and a read
-                                                       that ends with OKAY in the window can freeze
-                                                       an undefined word
+                                                       A refused read freezes nothing. From release
+                                                       1.1 a read that ends with OKAY returns the
+                                                       count taken at its apply edge and freezes
+                                                       that count's high word
 ``INSN_HI`` commit and the fall of ``rst_n``           OKAY up to the bound of section 7.1, then      ``test=reset_sweep``
                                                        PSLVERR. Every stage holds the no-operation
                                                        after the reset
@@ -507,12 +508,33 @@ with PSLVERR. An access that starts after ``rst_n`` falls ends with PSLVERR.
 These bounds allow one edge more than a zero-delay simulation takes, for the
 synchronizers sampling ``rst_n`` one edge late.
 
-A commit that ends with OKAY in this window is cleared by the reset like every
-other word. A ``COUNT_LO`` read that ends with OKAY at edge 2 or later can
-return a value other than the count, and ``COUNT_HI`` then returns an
-undefined frozen word until the next ``COUNT_LO`` read or ``presetn``.
-``RESET_SEEN`` is set in every case, which tells the host to discard such a
-value and reload the program.
+The outcome of such an access depends on where it stands when the reset
+reaches the main domain, as given in the table below. The apply edge is the
+rising edge of ``clk`` at which the main domain applies the access or
+refuses it, and an OKAY answer has ``apb_ready`` sampled 1 at edge 4 or
+earlier.
+
+=================================== ========================= ==========================================
+Access waiting when ``rst_n`` falls Commit                    ``COUNT_LO`` read (release 1.1)
+=================================== ========================= ==========================================
+Applied, and its acknowledge        OKAY, the word is         OKAY, bits 31:0 of the count taken at the
+reaches the APB slave before the    written and then cleared  apply edge, with bits 63:32 of the same
+main reset does                     by the reset              count frozen for ``COUNT_HI``
+Applied, and the main reset reaches PSLVERR, the word is      PSLVERR, zero, nothing frozen
+the APB slave first                 written and then cleared
+                                    by the reset
+Refused at its apply edge, or cut   PSLVERR, nothing written  PSLVERR, zero, nothing frozen
+off by the reset before it
+=================================== ========================= ==========================================
+
+A read that ends with OKAY therefore returns a count taken before the reset
+reached the counters, within the bounds of section 6.3, with both words from
+that one count. The reset then clears the counters, and ``RESET_SEEN`` is set
+in every case, which tells the host that the counters restarted from zero
+and that the program must be reloaded. In release 1.0 a ``COUNT_LO`` read
+that ends with OKAY at edge 2 or later can return a word other than the count
+and freeze an undefined ``COUNT_HI``, so a host that meets a 1.0 part
+discards the counter values read while ``RESET_SEEN`` was set.
 
 Accesses that need the main domain succeed again once ``MAIN_RESET`` reads 0;
 the host polls ``STATUS`` for it.

@@ -37,4 +37,5 @@ tile-pin-band-1    a80389c  sign-off     +41.0     0        +7.7    0         0 
 top-route-5        d569844  sign-off     +95.6     0        +16.2   0         0      3,586.1      top_route_5.rst
 release-1.0 tile   a6fd8e9  release      +41.0     0        +7.7    0         0      5,276.9      release_1_0.rst
 release-1.0 top    a6fd8e9  release      +95.6     0        +16.2   0         0      3,586.1      release_1_0.rst
+eco-1              1a3af95  sign-off     +96.6     0        +16.2   0         0      3,586.2      eco_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
