@@ -125,7 +125,8 @@ Sign-off measures power on the bench's workload, a sustained run of a
 program that uses every stage on random headers, one each ``clk`` cycle, at
 TT with the activity of every pin (100% annotated) and extracted wires.
 Glitch power is not counted. The figures of each level are given in the
-table below, from runs tile-pin-band-1 and top-route-5. The top's figure
+table below, from runs tile-pin-band-1 and top-route-5. The top after its
+ECO (run eco-1) gave the same figures to the digits shown. The top's figure
 holds its eight tiles at the tile's own 35.74 mW each.
 
 ============================ ================== ==================

@@ -46,7 +46,28 @@ three errors each, all answered at ``pclk`` edge 3, and passes the other ten:
 On the patched copy (``make bench-array-eco``) all twelve runs pass, each
 sweep checking nine late reads that end with OKAY.
 
-3 Layout change
+3 Identity of the base
+======================
+
+``eco/release_1_0.sha256`` holds the sha256 of release 1.0's tile and top
+DEFs, final netlists, SPEF, scan chains, the tile's pin order and views (LEF,
+netlist, SDC, Liberty and SPEF at SS, TT and FF), and for each GDS a digest
+of every cell's shapes and instances, since the GDS writer stamps dates. It
+was written by ``scripts/check_identity.py write`` from the build of run
+release-1.0. Its check found all 21 files equal in two other builds of
+release 1.0, the working build and that of an earlier release run. On a
+copy of the build with one character of the top's DEF changed it printed
+``differs  bpf_array/6_final.def`` and ``FAIL, 1 of 21 files differ or are
+missing``. It also failed on a GDS with one shape moved by 10 nm and on a
+missing Liberty view, and stopped on an empty, unparsed or short list.
+
+The GDS files were also compared by a layout XOR in KLayout
+(``check_identity.py xor``), layer by layer: the working build's against
+release 1.0's gave 0 differing polygons on all 35 layers of the tile (58 s)
+and all 45 layers of the top (410 s), and the copy with the moved shape
+gave 2 polygons on layer 20/0.
+
+4 Layout change
 ===============
 
 The netlist change was made by hand on the final top of release 1.0, by
@@ -85,7 +106,7 @@ nets drawn (``make picture-eco``).
 .. image:: ../doc/images/eco_1_close.png
    :alt: the ECO's two inverters and the routes of their nets
 
-4 Sign-off
+5 Sign-off
 ==========
 
 The top's ECO configuration (``signoff/bpf_array_eco.toml``) keeps the
@@ -140,9 +161,9 @@ The synthesis cell count is that of the patched copy's resynthesis, which
 equivalence compares with the layout. The layout itself keeps release
 1.0's cells and adds the two inverters.
 
-5 Not checked
+6 Not checked
 =============
 
 The nets that the router rerouted beyond the touched five were not
 identified. The repair branch of the stage was run only in the scratch run
-named in section 3. DRC ran on sign-off's sample of 328 of 1,638 windows.
+named in section 4. DRC ran on sign-off's sample of 328 of 1,638 windows.
