@@ -209,11 +209,13 @@ Bump feed points    \-                                    ``bpf_array.power.toml
 8 Status
 ========
 
-Both levels are signed off: the tile in run tile-pin-band-1 and the top in
-run top-route-5. Release 1.0 is commit a6fd8e9, on which ``make release``
-from a fresh clone rebuilt both levels, passed both sign-offs under the
-release bars and every own check, and built the views of section 7
-(run release-1.0). DRC is judged on sign-off's samples of windows,
-given in that record. Crosstalk is not analysed. A ``COUNT_LO`` read that
-meets the fall of ``rst_n`` can return an undefined value with OKAY, as
-section 4 says.
+Both levels are signed off. Release 1.1 is commit 3c1708d: the tile of
+release 1.0 (run tile-pin-band-1) and the top of release 1.0 with a
+functional ECO of two cells (run eco-1), which makes a ``COUNT_LO`` read that
+meets the fall of ``rst_n`` return the count (section 4). On it,
+``make release`` from a fresh clone rebuilt the base, found it equal to
+release 1.0, applied the ECO, passed both sign-offs under the release bars
+and every own check, and built the views of section 7 (run release-1.1).
+Release 1.0 is commit a6fd8e9 (run release-1.0). DRC is judged on
+sign-off's samples of windows, given in those records. Crosstalk is not
+analysed.

@@ -39,4 +39,6 @@ release-1.0 tile   a6fd8e9  release      +41.0     0        +7.7    0         0 
 release-1.0 top    a6fd8e9  release      +95.6     0        +16.2   0         0      3,586.1      release_1_0.rst
 eco-1              1a3af95  sign-off     +96.6     0        +16.2   0         0      3,586.2      eco_1.rst
 scan-verilator-1   029cb56  simulation   \-        \-       \-      \-        \-     \-           scan_verilator_1.rst
+release-1.1 tile   3c1708d  release      +41.0     0        +7.7    0         0      5,276.9      release_1_1.rst
+release-1.1 top    3c1708d  release      +96.6     0        +16.2   0         0      3,586.2      release_1_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
