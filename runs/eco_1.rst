@@ -70,9 +70,10 @@ gave 2 polygons on layer 20/0.
 4 Layout change
 ===============
 
-The netlist change was made by hand on the final top of release 1.0, by
-the stage ``flow/array/functional_eco.tcl`` (``make eco-array``), after
-``make identity-base`` had found the rebuilt base equal to release 1.0. In
+The netlist change is made in the final top of release 1.0 itself, not
+taken from a resynthesis, by the stage ``flow/array/functional_eco.tcl``
+(``make eco-array``), after ``make identity-base`` has found the rebuilt
+base equal to release 1.0. The stage finds the cells by their RTL names. In
 that netlist the pending register's D input is already ``capture`` AND
 ``clk_rst_n``, which is the new capture term. One inverter of it drives
 every load of the old term's complement, and a second inverter gives the
