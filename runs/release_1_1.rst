@@ -72,5 +72,8 @@ The own checks that followed printed the lines below.
 =============
 
 DRC ran on sign-off's sample of windows, 328 of the top's 1,638 and 36 of
-the tile's 108, and no further draws were made on the ECO's top. The
-largest process's memory was not measured in this run.
+the tile's 108. Two further draws on this run's ECO top
+(``signoff run signoff/bpf_array_eco.toml --only drc --seed N``, seeds 2
+and 3, 47 min each) passed, each on 328 windows. The overlap between draws
+was not measured, and windows that no draw took were not run. The largest
+process's memory was not measured in this run.
