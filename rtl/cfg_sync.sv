@@ -114,8 +114,11 @@ module cfg_sync (
     .q   (req_sync)
   );
 
-  // Capture a new request, apply it at the next edge, then acknowledge
-  assign capture = req_sync && !ack && !pending;
+  // Capture a new request, apply it at the next edge, then acknowledge.
+  // Capture is held off in reset, because the reset clears ack while
+  // req_sync can still be high, and a capture would then load held_data
+  // over a count that the APB half has yet to take.
+  assign capture = req_sync && !ack && !pending && clk_rst_n;
 
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
