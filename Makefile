@@ -18,7 +18,7 @@ include $(sort $(wildcard tools/*.mk))
 -include scripts/scripts.mk
 -include scripts/flat_timing.mk
 -include signoff/signoff.mk
-include $(sort $(wildcard eco/*.mk))
+-include signoff/identity.mk
 
 clean:
 	rm -rf $(BUILD)/*

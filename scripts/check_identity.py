@@ -343,11 +343,11 @@ def main():
     mode = modes.add_parser("write", help="write the hash list of a build")
     mode.add_argument("build")
     mode.add_argument("--run", required=True, help="name of the run that made the build")
-    mode.add_argument("--list", default="eco/release_1_0.sha256")
+    mode.add_argument("--list", default="signoff/release_1_0.sha256")
 
     mode = modes.add_parser("check", help="compare a build with the hash list")
     mode.add_argument("build")
-    mode.add_argument("--list", default="eco/release_1_0.sha256")
+    mode.add_argument("--list", default="signoff/release_1_0.sha256")
     mode.add_argument("--level", action="append", choices=list(LEVELS))
 
     mode = modes.add_parser("xor", help="layout XOR of two GDS files")

@@ -131,3 +131,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after placement"
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# The top's die, 10% under release 1.1's 158,268 um2, with every other
+# target of the specification held
+[[goal]]
+figure = "die_area_um2"
+max    = 142000

@@ -6,13 +6,13 @@ CI_OUT   := $(BUILD)/ci
 LEVELS   := bpf_tile bpf_array
 FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: test ci-function ci-eco ci-layout ci-early signoff signoff-tile signoff-array signoff-array-eco power-sources release
+.PHONY: test ci-function ci-layout ci-early signoff signoff-tile signoff-array power-sources release
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: cases-check ci-function ci-eco ci-layout ci-early xcheck scan-tile targets-tile
+test: cases-check ci-function ci-layout ci-early xcheck scan-tile targets-tile
 	@echo "CI: every check passed"
 
 # Specification, bench and mutants of each level
@@ -21,11 +21,6 @@ ci-function:
 	  signoff run signoff/$$level.toml --only $(FUNCTION) -j $(THREADS) \
 	    --out $(CI_OUT)/$$level.function || exit 1; \
 	done
-
-# The top's ECO configuration on the patched copy of the sources
-ci-eco: eco-src
-	signoff run signoff/bpf_array_eco.toml --only lock,design,bench -j $(THREADS) \
-	  --out $(CI_OUT)/bpf_array_eco.function
 
 # The tile through placement, the floorplan targets, and the placed
 # netlist proved equal to the RTL
@@ -44,11 +39,11 @@ ci-early: place-tile synth-array
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The base is rebuilt and checked against release 1.0, the tile signs off
-# as it is and the top on its ECO. The project's own checks follow the
-# sign-off runs, whose reports the target check reads.
-SIGNOFF_STEPS := identity-base signoff-tile signoff-array-eco xcheck-eco scan-tile scan-array-eco \
-                 flat-timing-eco tile-clock-eco targets-eco
+# The tile is rebuilt and checked against release 1.0, and both levels sign
+# off. The project's own checks follow the sign-off runs, whose reports the
+# target check reads.
+SIGNOFF_STEPS := identity-tile signoff-tile signoff-array xcheck scan-tile scan-array flat-timing-all \
+                 tile-clock targets
 
 # Every step runs, and make fails after the last if any step failed.
 signoff:
@@ -71,10 +66,6 @@ ARRAY_SIGNOFF := $(BUILD)/signoff/bpf_array
 
 signoff-array: route-tile views-tile gds-array signoff/bpf_array.power.toml
 	signoff run signoff/bpf_array.toml -j $(THREADS) $(SIGNOFF_ARGS)
-
-# The top after its ECO, under the same limits and the level's name
-signoff-array-eco: route-tile views-tile gds-array-eco synth-array-eco eco-src signoff/bpf_array.power.toml
-	signoff run signoff/bpf_array_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The bumps that feed the top's grid are written by its power grid stage.
 # The committed copy must match them.

@@ -34,7 +34,7 @@ ARRAY_ENV := FLOW_CONFIG=$(ARRAY_CONFIG) FLOW_BUILD=$(ARRAY_BUILD) FLOW_NETLIST=
 ARRAY_COMMON  := flow/common/setup.tcl $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
 ARRAY_CORNERS := flow/common/corners.tcl flow/array/corners.tcl $(TILE_LIB_FAST)
 
-.PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array picture-readme gds-array final-array views-array handoff-base
+.PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array picture-readme gds-array final-array views-array handoff
 
 $(ARRAY_BUILD)/%.odb $(ARRAY_BUILD)/bpf_tile.lef: PNR_THREADS = $(ARRAY_THREADS)
 
@@ -195,8 +195,8 @@ views-array: $(ARRAY_VIEW_FILES)
 # ----------------------------------------------------------------------
 
 # Every view of both levels in one folder. Each level's SDC selects its
-# mode from SIGNOFF_MODE, so each mode's copy sets it first. This is the
-# hand-off of the base layout; make handoff takes the top from its ECO.
+# mode from SIGNOFF_MODE, so each mode's copy sets it first. The tile's
+# views are release 1.0's, checked so before they are copied.
 HANDOFF := $(BUILD)/handoff
 
 define handoff_sdc
@@ -213,7 +213,8 @@ $(HANDOFF)/bpf_array/bpf_array_%.sdc: constraints/bpf_array.sdc
 HANDOFF_TILE := $(BUILD)/bpf_tile/6_final.gds $(filter-out %.sdc,$(TILE_VIEW_FILES)) $(BUILD)/bpf_tile/scan_chains.txt
 HANDOFF_TOP  := $(ARRAY_BUILD)/6_final.gds $(ARRAY_VIEW_FILES) $(ARRAY_BUILD)/scan_chains.txt signoff/bpf_array.power.toml
 
-handoff-base: $(HANDOFF_TILE) $(HANDOFF_TOP) $(foreach level,bpf_tile bpf_array,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP) $(foreach level,bpf_tile bpf_array,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+	$(MAKE) identity-tile
 	@mkdir -p $(HANDOFF)/bpf_tile $(HANDOFF)/bpf_array
 	cp $(HANDOFF_TILE) $(HANDOFF)/bpf_tile/
 	cp $(HANDOFF_TOP) $(HANDOFF)/bpf_array/

@@ -1,163 +1,0 @@
-# ======================================================================
-# bpf_array_eco.toml: sign-off configuration of the top after its ECO
-# ======================================================================
-
-include = ["signoff/bpf_array.limits.toml", "signoff/bpf_array.power.toml"]
-name    = "bpf_array"
-design  = "designs/bpf_array_eco.json"
-
-[files]
-synth = "build/bpf_array_eco/1_synth.v"
-def   = "build/bpf_array_eco/6_final.def"
-gds   = "build/bpf_array_eco/6_final.gds"
-
-# ----------------------------------------------------------------------
-# Hardened tile
-# ----------------------------------------------------------------------
-
-[[macro]]
-name = "bpf_tile"
-lef  = "build/bpf_tile/views/bpf_tile.lef"
-gds  = "build/bpf_tile/6_final.gds"
-lib  = { slow = "build/bpf_tile/views/bpf_tile_ss.lib", typical = "build/bpf_tile/views/bpf_tile_tt.lib", fast = "build/bpf_tile/views/bpf_tile_ff.lib" }
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/bpf_array.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/bpf_array.sdc"]
-
-# ----------------------------------------------------------------------
-# Port budgets in shift mode, scan ports, clocks and resets
-# ----------------------------------------------------------------------
-
-[[timing.port]]
-name      = "in_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.425]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "out_*"
-modes     = ["shift"]
-output_ns = [0.0, 0.375]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "apb_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "scan_en"
-modes     = ["func", "shift"]
-input_pct = [0.0, 10.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func", "shift"]
-input_pct  = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name      = "clk"
-modes     = ["func", "shift"]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "pclk"
-modes     = ["func", "shift"]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "rst_n"
-modes     = ["func", "shift"]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "presetn"
-modes     = ["func", "shift"]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-# ----------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "presetn"]
-modes  = ["func"]
-reason = "outside resets, each taken by two-flop synchronizers in both domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_sync.req", "u_cfg_sync.ack"]
-reason = "four-phase request and acknowledge of the configuration handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg_sync.held_*", "u_cfg_sync.data*", "u_cfg_sync.error"]
-reason = "request and response fields are held stable while the handshake is open"
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_en"]
-reason = "scan enable is held at 0 in functional mode and at 1 in shift mode"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched by the flow after placement"
-
-# ----------------------------------------------------------------------
-# Frozen layout and the size of the ECO
-# ----------------------------------------------------------------------
-
-[frozen]
-start  = "build/bpf_array/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds cells in free sites of the signed-off top and moves nothing"
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# Two inverters of the ECO and an allowance of eight cells for the stage's
-# repair, which adds buffers or resizes only where a path misses
-[[goal]]
-figure = "cells_added"
-max    = 10
-
-# Five nets touched by the ECO and a margin of ten for neighbours that the
-# router moves to clear its own spacing
-[[goal]]
-figure = "nets_rerouted"
-max    = 15
