@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps tile-clock
+.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps tile-clock ir-estimate-floorplan spine-cuts hop-delay
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -84,7 +84,8 @@ targets:
 # share apart from sign-off's drop analysis. The second run draws each
 # tile's current at the middle of its M6 straps, as sign-off does, for
 # comparison with sign-off's figure.
-IR_ESTIMATE_ARGS = --def $(BUILD)/bpf_array/6_final.def --sources signoff/bpf_array.power.toml \
+IR_ESTIMATE_DEF ?= $(BUILD)/bpf_array/6_final.def
+IR_ESTIMATE_ARGS = --def $(IR_ESTIMATE_DEF) --sources signoff/bpf_array.power.toml \
   --tile-report $(BUILD)/signoff/bpf_tile/report.json \
   $(if $(wildcard $(ARRAY_SIGNOFF)/report.json),--top-report $(ARRAY_SIGNOFF)/report.json) \
   --tile-lef $(BUILD)/bpf_tile/views/bpf_tile.lef
@@ -92,6 +93,39 @@ IR_ESTIMATE_ARGS = --def $(BUILD)/bpf_array/6_final.def --sources signoff/bpf_ar
 ir-estimate-array:
 	python3 scripts/ir_mesh.py $(IR_ESTIMATE_ARGS) --draw spread
 	python3 scripts/ir_mesh.py $(IR_ESTIMATE_ARGS) --draw centre
+
+# The same at floorplan, before the top is placed
+ir-estimate-floorplan: $(BUILD)/bpf_array/2_floorplan.odb signoff/bpf_array.power.toml
+	$(MAKE) ir-estimate-array IR_ESTIMATE_DEF=$(BUILD)/bpf_array/2_floorplan.def
+
+# ----------------------------------------------------------------------
+# Spine cuts and hop delay
+# ----------------------------------------------------------------------
+
+# Wires across each vertical cut of the spine by layer, in its own gcells
+# and in the pin strips, from the router's guides, usage and capacity of a
+# stage after global routing, with a map of each gcell's use.
+# SPINE_DB may name another top's database after global routing, such as
+# release 1.1's, built by make route-array on its own checkout.
+SPINE_DB  ?= $(ARRAY_BUILD)/5_1_grt.odb
+SPINE_OUT ?= $(ARRAY_BUILD)/reports/spine_cuts
+
+spine-cuts: $(SPINE_DB) scripts/spine_cuts.tcl scripts/spine_cuts.py
+	@mkdir -p $(dir $(SPINE_OUT)) $(ARRAY_LOGS)
+	@export $(ARRAY_ENV) FLOW_SPINE_DB=$< FLOW_SPINE_OUT=$(SPINE_OUT).txt; \
+	  $(call pnr_run,scripts/spine_cuts.tcl,$(ARRAY_LOGS)/spine_cuts.log) || { tail -20 $(ARRAY_LOGS)/spine_cuts.log; exit 1; }
+	python3 scripts/spine_cuts.py $(SPINE_OUT).txt --report $(SPINE_OUT).rpt --map $(SPINE_OUT).ppm
+	convert $(SPINE_OUT).ppm -scale 100%x300% $(SPINE_OUT).png
+
+# Each hop's wire and repeater delay at SS, by layer, against the 289 ps
+# that the tile's budgets leave for a hop's wire and the skew between tiles
+HOP_STAGE ?= 5_1_grt
+
+hop-delay: PNR_THREADS = $(ARRAY_THREADS)
+hop-delay: $(ARRAY_BUILD)/$(HOP_STAGE).odb scripts/hop_delay.tcl
+	@export $(ARRAY_ENV) FLOW_HOP_STAGE=$(HOP_STAGE); \
+	  $(call pnr_run,scripts/hop_delay.tcl,$(ARRAY_LOGS)/hop_delay.log) || { tail -20 $(ARRAY_LOGS)/hop_delay.log; exit 1; }
+	@cat $(ARRAY_BUILD)/reports/hop_delay_$(HOP_STAGE).rpt
 
 # ----------------------------------------------------------------------
 # Clock arrival at the tiles
