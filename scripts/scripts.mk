@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps tile-clock ir-estimate-floorplan spine-cuts hop-delay
+.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps tile-clock ir-estimate-floorplan spine-cuts hop-delay corner-slack
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -116,6 +116,15 @@ spine-cuts: $(SPINE_DB) scripts/spine_cuts.tcl scripts/spine_cuts.py
 	  $(call pnr_run,scripts/spine_cuts.tcl,$(ARRAY_LOGS)/spine_cuts.log) || { tail -20 $(ARRAY_LOGS)/spine_cuts.log; exit 1; }
 	python3 scripts/spine_cuts.py $(SPINE_OUT).txt --report $(SPINE_OUT).rpt --map $(SPINE_OUT).ppm
 	convert $(SPINE_OUT).ppm -scale 100%x300% $(SPINE_OUT).png
+
+# Worst setup and hold of a top stage at SS and FF
+SLACK_STAGE ?= 5_1_grt
+
+corner-slack: PNR_THREADS = $(ARRAY_THREADS)
+corner-slack: $(ARRAY_BUILD)/$(SLACK_STAGE).odb scripts/corner_slack.tcl
+	@export $(ARRAY_ENV) FLOW_SLACK_STAGE=$(SLACK_STAGE); \
+	  $(call pnr_run,scripts/corner_slack.tcl,$(ARRAY_LOGS)/corner_slack.log) || { tail -20 $(ARRAY_LOGS)/corner_slack.log; exit 1; }
+	@cat $(ARRAY_BUILD)/reports/corner_slack_$(SLACK_STAGE).rpt
 
 # Each hop's wire and repeater delay at SS, by layer, against the 289 ps
 # that the tile's budgets leave for a hop's wire and the skew between tiles

@@ -20,12 +20,25 @@ set max_signal_layer  M7
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The spine carries one horizontal track a bit on M4 and M6 for each pin
-# on the tile's long edge, at spine_track_use of those layers' tracks.
-set spine_layers      {M4 M6}
+# The spine's height comes from the worst vertical cut of its own gcells,
+# away from the pin strips along the tile edges, measured at global route
+# on the release 1.1 top (run spine-cut-1): 2,218 wires on M2, M4 and M6
+# together, whose free tracks after rails and via stacks are 25.93, 20.83
+# and 15.63 per um of height. The worst cut is held to spine_track_use of
+# them, and the strips (the pin bands and spine_strip beside each tile
+# edge) come on top.
+set spine_worst_cut   2218
+set spine_free_tracks {25.93 20.83 15.63}
 set spine_track_use   0.70
-set channel_width     10.800
-set left_end_width    27.000
+set spine_strip       1.14
+# A channel carries no cells, since the tiles' halo cuts its rows, and no
+# routes outside the pin strips (run spine-cut-1): it keeps the tiles one
+# halo apart. The left end carries the turns of the ingress and egress
+# ports' wires from the left edge into the spine, 289 below and 284 above
+# it, on M3 and M5 at 60% of their 48.6 tracks per um, and the rows of their
+# port buffers beside the tile halo.
+set channel_width     2.160
+set left_end_width    10.800
 set edge_margin       2.160
 
 # Rows between the die's long edges and the tiles hold the buffers of the

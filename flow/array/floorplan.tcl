@@ -61,11 +61,8 @@ set tile_step [um $step]
 # Spine height
 # ----------------------------------------------------------------------
 
-set tracks_per_um 0.0
-foreach layer_name $spine_layers {
-  set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $layer_name] getPitch]]}]
-}
-set spine_need [expr {$spine_pins / ($spine_track_use * $tracks_per_um)}]
+set tracks_per_um [::tcl::mathop::+ {*}$spine_free_tracks]
+set spine_need [expr {$spine_worst_cut / ($spine_track_use * $tracks_per_um) + 2 * $spine_strip}]
 set pair [expr {2 * $row_height}]
 set spine_height [expr {ceil($spine_need / $pair - 1e-9) * $pair}]
 
