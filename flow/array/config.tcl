@@ -26,10 +26,14 @@ set max_signal_layer  M7
 # together, whose free tracks after rails and via stacks are 25.93, 20.83
 # and 15.63 per um of height. The worst cut is held to spine_track_use of
 # them, and the strips (the pin bands and spine_strip beside each tile
-# edge) come on top.
+# edge) come on top. The floorplan then moves the height by pairs of rows
+# to the nearest at which the bump mesh lies whole in the core, with the
+# worst cut at most spine_track_max of the free tracks: global route took
+# 78% without overflow (run spine-trial-2).
 set spine_worst_cut   2218
 set spine_free_tracks {25.93 20.83 15.63}
 set spine_track_use   0.70
+set spine_track_max   0.75
 set spine_strip       1.14
 # A channel carries no cells, since the tiles' halo cuts its rows, and no
 # routes outside the pin strips (run spine-cut-1): it keeps the tiles one

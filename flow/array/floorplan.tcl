@@ -66,6 +66,40 @@ set spine_need [expr {$spine_worst_cut / ($spine_track_use * $tracks_per_um) + 2
 set pair [expr {2 * $row_height}]
 set spine_height [expr {ceil($spine_need / $pair - 1e-9) * $pair}]
 
+# The M8 straps of the mesh stand a quarter pitch off the bump centres, and
+# the bumps are centred on the die, so the die's height sets where the
+# straps fall against the core's edges. Where the first strap leaves more
+# than a strap gap to the core's edge, pdngen fills the rest with narrow
+# pieces of both rails that break the spacing of wide metal (run
+# spine-trial-3). The pattern is symmetric about the die's centre, so the
+# top edge follows the bottom. The spine takes the height nearest to the
+# need, in pairs of rows either way, at which the straps start within a gap
+# of the edge, as long as the worst cut stays within spine_track_max of the
+# free tracks.
+proc mesh_whole {die_height} {
+  global bump_pitch bump_size mesh_pitch mesh_width edge_margin
+  set rows [expr {int(($die_height - $bump_size) / $bump_pitch) + 1}]
+  set bump_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+  set offset [expr {fmod($bump_y + $mesh_pitch / 4.0 - $edge_margin, $mesh_pitch)}]
+  set gap [expr {$mesh_pitch / 2.0 - $mesh_width}]
+  return [expr {$offset - $mesh_width / 2.0 < $gap - 1e-6}]
+}
+proc cut_use {height} {
+  global spine_worst_cut spine_strip tracks_per_um
+  return [expr {$spine_worst_cut / (($height - 2 * $spine_strip) * $tracks_per_um)}]
+}
+set fixed_height [expr {2 * ($edge_margin + $outer_band + $tile_height)}]
+set spine_derived $spine_height
+set spine_height {}
+foreach pairs {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10 -11 11 -12 12} {
+  set height [expr {$spine_derived + $pairs * $pair}]
+  if {[cut_use $height] <= $spine_track_max && [mesh_whole [expr {$fixed_height + $height}]]} {
+    set spine_height $height
+    break
+  }
+}
+if {$spine_height eq ""} { error "no spine height near $spine_derived um leaves the mesh whole" }
+
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
@@ -162,7 +196,9 @@ set report [open $report_dir/2_1_floorplan.rpt w]
 puts $report [format "%-26s %d" tile_spine_pins $spine_pins]
 puts $report [format "%-26s %.2f" spine_tracks_per_um $tracks_per_um]
 puts $report [format "%-26s %.3f" spine_need_um $spine_need]
+puts $report [format "%-26s %.3f" spine_derived_um $spine_derived]
 puts $report [format "%-26s %.3f" spine_height_um $spine_height]
+puts $report [format "%-26s %.1f" spine_cut_use_pct [expr {100 * [cut_use $spine_height]}]]
 puts $report [format "%-26s %.3f" tile_step_um $tile_step]
 puts $report [format "%-26s %.3f" tile_pitch_um $tile_pitch]
 puts $report [format "%-26s %.3f" channel_um [expr {$tile_pitch - $tile_width}]]

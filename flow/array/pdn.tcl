@@ -221,4 +221,28 @@ foreach net_name {VDD VSS} {
 }
 close $report
 
+# Every M8 and M9 strap must be whole. Where the core's edge leaves more
+# than a strap gap beside the outermost strap, pdngen fills it with
+# narrower strap pieces of both rails, which stand closer than the kit's
+# spacing for wide metal. The floorplan chooses the die's height so that
+# this does not happen; a piece stops the flow here.
+set pieces {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} { continue }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M8 M9}} { continue }
+      set width [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
+      if {$width < $mesh_width - 1e-6} {
+        lappend pieces [format "%s %s %.3f um wide at (%.3f %.3f)" $net_name $layer $width \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      }
+    }
+  }
+}
+if {[llength $pieces] > 0} {
+  error "[llength $pieces] strap pieces narrower than the mesh's $mesh_width um: [join $pieces {; }]"
+}
+
 save_stage 2_floorplan
