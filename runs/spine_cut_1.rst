@@ -104,6 +104,9 @@ M4          2,118  95.8         152.3       79.3        226.1        15.1      6
 M6          1,213  87.6         156.0       81.0        231.1        15.1      62.8
 =========== ====== ============ =========== =========== ============ ========= ==========
 
+``make corner-slack`` on the same database, in the flow's SDC mode, reads
+setup +48.9 ps at SS and hold +19.7 ps at FF.
+
 The M2 hops are the slowest on average, by 13 ps against M4, since M2 has
 2.3 times M4's resistance a um; the worst of each layer lie within 7 ps.
 The slew at the tiles' inputs is at most 271 ps (limit 320 ps).
