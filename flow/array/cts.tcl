@@ -11,10 +11,13 @@ open_array_stage 3_place
 # Port buffers
 # ----------------------------------------------------------------------
 
-# Sign-off wants a buffer between each switching input and its logic, but
-# takes an input straight on flops or buffers as it is. The APB address
-# and control inputs reach gates. The buffers are kept from the repairs,
-# which otherwise take them out again.
+# Sign-off wants a buffer between each switching input and its logic,
+# flops included; an input that reaches only buffers or tiles has one. The
+# repairs buffered every input that runs straight onto flops but the two
+# resets, whose paths into their synchronizers carry no hold check, so no
+# hold buffer lands there; in release 1.1 the longer left end gave them a
+# wire-length buffer (run top-area-1). The buffers are kept from the
+# repairs, which otherwise take them out again.
 set block [ord::get_db_block]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -25,8 +28,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq $tile_master} { continue }
-    set flop [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
-    if {![string match BUF* [$master getName]] && !$flop} { set bare 1 }
+    if {![string match BUF* [$master getName]]} { set bare 1 }
   }
   if {!$bare} { continue }
   set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
