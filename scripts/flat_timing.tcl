@@ -193,6 +193,7 @@ proc parse_paths {text} {
     } elseif {[regexp {^\s*-?[0-9.]+\s+data (arrival|required) time$} $line]} {
     } elseif {[regexp {^Path Type: (max|min)$} $line]} {
     } elseif {[regexp {^\s+\((rising|falling) edge-triggered flip-flop clocked by \S+\)$} $line]} {
+    } elseif {[regexp {^\s+\((rising|falling) clock gating-check end-point clocked by \S+\)$} $line]} {
     } elseif {[regexp {^\s+\((input|output) port clocked by \S+\)$} $line]} {
     } elseif {[regexp {^\s*Delay\s+Time\s+Description$} $line]} {
     } elseif {[regexp {^-+$|^\s*$|^No paths found\.$} $line]} {
