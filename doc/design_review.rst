@@ -221,11 +221,12 @@ below.
        The reset clears the word and ``RESET_SEEN`` records it. Release
        1.1 holds off the handshake's capture while the main domain is in
        reset, so the data register keeps the count that the read took until
-       the APB slave takes it. Release 1.0 left the RTL unchanged and
-       stated the undefined value.
+       the APB slave takes it, as an ECO at the top. Release 1.2 takes the
+       change into the RTL and the bench (commit ff146d5). Release 1.0 left
+       the RTL unchanged and stated the undefined value.
      - array ``reset_sweep`` with every read that ends with OKAY checked
-       against the count (``make bench-array-eco``), whose two runs fail on
-       the release 1.0 RTL (``make bench-array-eco-on-base``)
+       against the count (``make bench-array``); in release 1.1 the patched
+       bench's two runs failed on the release 1.0 RTL (run eco-1)
    * - 25
      - The plan of release 1.1 rebuilds the base from the frozen sources but
        gives no way to show that the rebuilt tile and top are release 1.0's.
@@ -234,7 +235,8 @@ below.
        each GDS are kept in the repository, and make checks the rebuilt base
        against them before the ECO. The tile of 1.1 is checked the same way.
      - ``make identity-base`` (runs eco-1 and release-1.1), seen to fail on a
-       changed DEF, a moved shape and a missing view
+       changed DEF, a moved shape and a missing view; from release 1.2 the
+       tile alone (``make identity-tile``), since the top is rebuilt
    * - 26
      - The patched RTL and bench would be synthesized and simulated in place,
        over the base's synthesis netlist, whose content is hashed into the
@@ -243,7 +245,7 @@ below.
      - The patch is applied to a copy in the build folder, which is
        synthesized to its own folder with its own design description.
      - ``make ci-eco`` in CI; identity of the base after the ECO's synthesis
-       (run release-1.1)
+       (run release-1.1). Retired in release 1.2, whose RTL holds the fix
    * - 27
      - An ECO made inside the layout flow's repair stage is lost when that
        stage is redone, or the repair is redone around it.
@@ -251,11 +253,43 @@ below.
      - A stage of its own opens the final top after the repair stage, which
        is not run again, and saves its own database.
      - ``frozen`` in the ECO's sign-off, placement and clock tree unchanged
-       (runs eco-1 and release-1.1)
+       (runs eco-1 and release-1.1). Retired in release 1.2
    * - 28
      - The ECO's size binds nothing, so a flow change could move or replace
        base cells and still pass.
      - medium
      - The ECO's sign-off configuration bounds cells added, removed and moved
        and nets rerouted.
-     - ``goals`` in the ECO's sign-off (runs eco-1 and release-1.1)
+     - ``goals`` in the ECO's sign-off (runs eco-1 and release-1.1).
+       Retired in release 1.2
+   * - 29
+     - The spine's height cannot be chosen by overflow alone. The pin strips
+       along the tile edges reach beyond what detailed routing can fill
+       whatever the spine's height (the router's tightest area read 116 to
+       119% in runs spine-trial-1 to -3, and 118% in release 1.1), so
+       overflow either rejects every height or says nothing of the strips;
+       a narrower spine also raises the use of M2, M4 and M6 beside them.
+     - high
+     - The height is derived from the worst vertical cut of the spine's own
+       gcells, apart from the strips, at 70% of the free tracks after rails
+       and via stacks, and moved to the nearest height at which the bump
+       mesh lies whole (at most 75%). It is judged at global route on the
+       own gcells and confirmed by detailed routing of the whole top, whose
+       strips must clear.
+     - the measured cut of release 1.1 (run spine-cut-1, ``make
+       spine-cuts``); global route at 53.46, 46.98 and 51.30 um (runs
+       spine-trial-1 to -3); detailed routing of the whole top with no
+       violation and sign-off's ``drc`` (run top-area-1)
+   * - 30
+     - The plan wrote the M2 and M4 resistance as 0.046 and 0.020 ohm/um;
+       they are 46 and 20 ohm/um, so a 113 um half hop has about 5.2 kohm on
+       M2 against 2.3 kohm on M4. The tile's budgets leave 1,200 - 911 =
+       289 ps for a hop's wire and the skew between tiles, and a smaller
+       spine puts more hops on M2.
+     - medium
+     - Units corrected. Each trial measures every hop's wire delay at SS
+       with its middle repeater, by layer, and the skew between its tiles,
+       against the 289 ps.
+     - ``make hop-delay`` in runs spine-cut-1, spine-trial-1 to -3 and
+       top-area-1; setup of every hop at SS in the top's sign-off and in
+       flat timing (run top-area-1)

@@ -515,7 +515,7 @@ refuses it, and an OKAY answer has ``apb_ready`` sampled 1 at edge 4 or
 earlier.
 
 =================================== ========================= ==========================================
-Access waiting when ``rst_n`` falls Commit                    ``COUNT_LO`` read (release 1.1)
+Access waiting when ``rst_n`` falls Commit                    ``COUNT_LO`` read (releases 1.1 and 1.2)
 =================================== ========================= ==========================================
 Applied, and its acknowledge        OKAY, the word is         OKAY, bits 31:0 of the count taken at the
 reaches the APB slave before the    written and then cleared  apply edge, with bits 63:32 of the same

@@ -191,9 +191,13 @@ and six M6 tracks over every pin. With the tile's wires up to the edge the
 top had only the last track there, and its vias to the pins broke spacing
 and end-of-line rules against them (run top-route-4).
 
-The RTL is frozen at commit 34aaff5, the last change to ``rtl/``, after the
-first full pass of both levels. The tile outline is fixed with it at the
-figures in the table below, which run tile-outline-1 signed off at 51.7%.
+The RTL was frozen at commit 34aaff5, after the first full pass of both
+levels, and the tile outline with it, at the figures in the table below,
+which run tile-outline-1 signed off at 51.7%. One change to ``rtl/`` came
+since, at commit ff146d5: ``cfg_sync``, a unit of the top, holds off its
+capture while the main domain is in reset, the fix of the erratum of
+interface specification section 7.1, which release 1.1 made by an ECO. No
+file of the tile changed, and the rebuilt tile is release 1.0's.
 
 =================== ===================
 Item                Value
@@ -214,24 +218,62 @@ bottom row, crosses at the right end through ``row_crossing`` and returns
 right to left along the top row. Ingress, egress, the APB slave and the
 counters sit at the spine's left end beside the die's signal pins.
 
-Each row's 921-bit hop uses one horizontal track a bit on M4 and M6, about
-1,900 tracks with configuration, so the spine is about 80 um tall at 70%
-track use, and the die about 745 x 195 um. The spine height is confirmed at
-the top's first global route.
+The spine's height is derived from the worst vertical cut of its own
+gcells, away from the pin strips along the tile edges, measured on the top
+of release 1.1 at global route (run spine-cut-1). The router spreads the
+hops and configuration wires over M2, M4 and M6, and keeps them in a band
+about 20 um wide along each tile edge. The worst cut, over the middle of a
+tile, where half of each row's 921 hop bits have yet to reach the next tile
+and half have left it, held 2,218 wires: 881 on M2, 840 on M4 and 566 on
+M6. The mean cut held 1,459. After the rails and the via stacks under the
+M7 straps, the free tracks are 25.93, 20.83 and 15.63 per um of height on
+M2, M4 and M6, 62.39 together. At 70% of them the worst cut needs 50.79 um
+of the spine's own gcells, and the two pin strips (each tile's pin band and
+1.14 um beside it) add 2.28 um: 53.07 um, or 53.46 um in pairs of rows.
 
-With the tile outline of 5.1 the spine is 75.06 um tall and 775.17 um long.
-At global route its routes take 45% of its M4 tracks and 40% of its M6
-tracks (run top-route-3). A hop's route zig-zags between layers near the
-crowded pin edges to about twice the tile pitch, so each hop carries one
-``BUFx12f`` at its middle, 10 um into the spine, which keeps every tile
-input under its 320 ps slew limit.
+The die's height also sets where the M8 straps of the bump mesh fall
+against the core's edges (section 6.1). The floorplan therefore takes the
+nearest height, in pairs of rows, at which the first strap lies within a
+strap gap of the core's edge, as long as the worst cut stays within 75% of
+the free tracks: 51.30 um, at 72.5% by the measured cut. At the top's global
+route the worst cut holds 2,182 wires, 70.5% of its free tracks, and no
+gcell overflows (run spine-trial-3). Global route took a spine of 46.98 um,
+78% at the worst cut, without overflow too (run spine-trial-2).
+
+A hop's route zig-zags between layers near the crowded pin edges, so each
+hop carries one ``BUFx12f`` at its middle, 10 um into the spine, which
+keeps every tile input under its 320 ps slew limit. Section 7 gives the
+hops' delay by layer.
+
+A channel between two tiles carries no cells, since the tiles' 5.4 um halo
+cuts its rows, and no route outside the pin strips, where hops from one
+tile's corner reach the next (run spine-cut-1). The tiles therefore stand
+about a halo's height apart: 1.998 um on their 0.432 um placement step. The
+left end carries the turns of the ingress and egress wires from the die's
+left edge into the spine: the 289 ingress wires cross the spine's lower edge
+there and the 284 egress wires its upper edge. On M3 and M5, at 60% of their
+48.6 tracks per um, 289 wires need 9.9 um, so the left end is 10.8 um, with
+rows for port buffers beside the tile halo.
 
 Four rows run between each long die edge and its row of tiles, with the
-tiles' 1.08 um halo beyond them, which makes the die 779.49 x 203.04 um.
-They hold the buffers of the tiles' scan inputs, whose ports lie on the die
-edge under each tile's south pins. Without these rows the buffers were
-legalized into the spine, and the scan inputs crossed their tiles on M7
-twice (run top-route-4).
+tiles' 1.08 um halo beyond them. They hold the buffers of the tiles' scan
+inputs, whose ports lie on the die edge under each tile's south pins.
+Without these rows the buffers were legalized into the spine, and the scan
+inputs crossed their tiles on M7 twice (run top-route-4).
+
+The top's floorplan is given in the table below, beside release 1.1's.
+
+=================== ======================== ========================
+Item                Release 1.2              Release 1.1
+=================== ======================== ========================
+Die                 737.154 x 179.280 um     779.490 x 203.040 um
+Die area            132,157 um2              158,268 um2
+Spine               51.30 x 732.83 um        75.06 x 775.17 um
+Tile pitch          181.008 um               189.648 um
+Channels            1.998 um                 10.638 um
+Left end            10.800 um                27.216 um
+Bumps               15 x 4, 30 a rail        16 x 4, 32 a rail
+=================== ======================== ========================
 
 6 Power
 =======
@@ -262,10 +304,11 @@ sized at floorplan for the measured power, and is not thinned later.
 ------------
 
 The workload measures 35.7 mW in a tile (run tile-pin-band-1), which is
-3.35 W/mm2 over its outline and 51 mA from each rail, and 294 mW in the
-array (run top-route-4). A rail's 32 bumps each carry about 13 mA. The bump
-array is 16 columns by 4 rows on the 50 um pitch, centred on the die, so
-that both rails reach each corner and edge.
+3.35 W/mm2 over its outline and 51 mA from each rail, and about 295 mW in
+the array (runs top-route-4 and top-area-1). The bump array is 15 columns
+by 4 rows on the 50 um pitch, centred on the die, so that both rails reach
+each corner and edge, and a rail's 30 bumps each carry about 14 mA. Release
+1.1's wider die had 16 columns and 32 bumps a rail.
 
 Most of the current flows sideways. A tile spans almost four bump columns,
 and its current comes from the bumps on both sides of it along M8, the only
@@ -276,9 +319,15 @@ width table. Over the tiles it runs in VSS and VDD pairs every 2.7 um, with
 one pair astride each tile's vertical centre line, and each crossing with a
 tile's M6 strap carries a V6 array of 28 cuts. Over the spine and the rows
 beside the tiles M7 runs every 10.8 um, joined to the cell rails by via
-stacks. The rows beside the tiles lie under no M8 strap and are fed along
-their rails, and their cells read at most 9.2 mV of drop in sign-off (run
-top-route-5). The table below gives the grid.
+stacks. The table below gives the grid.
+
+The M8 straps stand a quarter pitch off the bump centres, so that two straps
+of a bump's rail lie under its pad, and the bumps are centred on the die,
+so the die's height decides how far the first strap lies from the core's
+edges. Where that leaves more than a strap gap, pdngen fills the room with
+narrow pieces of both rails that break the spacing of wide metal, so the
+floorplan chooses the spine's height where it does not (section 5.2), and
+the grid stage stops on any piece narrower than the mesh.
 
 ========== ======== ============== ===========================================
 Layer      Width    Pitch a rail   Joins
@@ -289,17 +338,19 @@ M8         2.0 um   6.0 um         M7, M9
 M9         2.0 um   6.0 um         M8, bumps (16 um pads)
 ========== ======== ============== ===========================================
 
-The project's estimate of this grid (``make ir-estimate-array``), with each
-tile's current spread over its 715 stitches a rail, reads 0.87% on VDD and
-0.97% on VSS at floorplan. Sign-off draws a tile's whole current at the
+The project's estimate of this grid (``make ir-estimate-array``, and
+``make ir-estimate-floorplan`` before placement), with each tile's current
+spread over its 715 stitches a rail, reads 0.74% on VDD and 0.75% on VSS at
+floorplan on the die of release 1.2 (0.87% and 0.97% on release 1.1's). Sign-off draws a tile's whole current at the
 middle of each of its M6 straps, on the tile's centre line, so the mesh
 must carry it sideways to that line. The estimate with the current drawn
-that way reads 2.41% and 2.46%, of which the mesh from the bumps to M9 over
-the tile takes 13 to 14 mV, M7 about 1.5 mV and M6 about 2 mV. Sign-off
-reads 1.81% on VDD and 1.82% on VSS on the routed top (run top-route-5),
-so the estimate stands above it here, as it did on the earlier grid (5.86%
-against sign-off's 5.50%, run top-route-4). With the tile's 0.24% the two
-levels come to 2.57% and 2.58% at 1.25 times the workload's power.
+that way reads 2.40% and 2.34% (2.41% and 2.46% on release 1.1's die), of
+which the mesh from the bumps to M9 over the tile takes 13 to 14 mV, M7
+about 1.5 mV and M6 about 2 mV. Sign-off reads 1.78% on VDD and 1.74% on VSS on
+the routed top (run top-area-1; 1.81% and 1.82% in release 1.1), so the
+estimate stands above it, as it did on the earlier grids. With the tile's
+0.24% the two levels come to 2.52% and 2.48% at 1.25 times the workload's
+power.
 
 7 Timing budget
 ===============
@@ -310,16 +361,36 @@ uncertainty and 5% derates, with hold also checked at FF. Ingress inputs arrive
 ingress and egress registers sit beside the left-edge pins.
 
 A tile-to-tile hop runs from the output rank of one tile over one tile pitch
-of spine (about 172 um) plus two legs to its track, up to about 250 um, to
-the first rank of the next. Both tiles are signed off alone against their own
-port delays, so the hop closes whenever both pass only if the tile's output
-delay plus its input delay covers the period less the uncertainty
-(941 - 30 = 911 ps) plus the spine's wire delay and the skew between tiles
-(about 250 ps), about 1,200 ps in all. The tile's SDC uses 700 ps on ``out_``
+of spine (181 um in release 1.2) plus two legs to its track, up to about
+250 um, to the first rank of the next. Both tiles are signed off alone
+against their own port delays, so the hop closes whenever both pass only if
+the tile's output delay plus its input delay covers the period less the
+uncertainty (941 - 30 = 911 ps) plus the spine's wire delay and the skew
+between tiles (about 250 ps), about 1,200 ps in all. The tile's SDC uses 700 ps on ``out_``
 and 500 ps on ``in_``, which leaves 211 ps from the output rank to the pins
 and 411 ps from the pins into the first rank. The configuration and reset
 inputs are registered along the spine and get the same input budget. Flat
 timing across both levels is checked by a project script.
+
+A hop's wire and the skew between its two tiles must therefore fit in
+1,200 - 911 = 289 ps. The router runs hops on M2, M4 and M6, and M2 has
+46 ohm/um against 20 on M4, so a 113 um half hop has about 5.2 kohm on M2
+against 2.3 kohm on M4; a lower spine puts more hops on M2. ``make
+hop-delay`` gives each hop's delay at SS from the tile's ``out_`` pin to the
+next tile's ``in_`` pin, through its middle repeater, by the layer that
+holds most of its length, and the skew between the two tiles' clock pins.
+The margin is 289 ps less both. On the routed top of release 1.2, with
+extracted wires (run top-area-1), the figures are given in the table below;
+each trial at global route is in runs spine-cut-1 and spine-trial-1 to -3.
+
+====== ====== =========== =========== =========== ======== ==========
+Layer  Hops   Wire mean   Wire max    Pin to pin  Skew     Margin
+              ps          ps          max ps      max ps   min ps
+====== ====== =========== =========== =========== ======== ==========
+M2     2,113  77.6        131.6       197.2       9.0      83.1
+M4     2,081  76.7        129.4       196.3       9.0      92.8
+M6     1,332  75.3        130.7       196.3       9.0      84.4
+====== ====== =========== =========== =========== ======== ==========
 
 Each ``out_`` pin drives a whole hop with no repeater at the top, so the
 tile's SDC loads it with 48.6 fF: 250 um of M4 at 0.1894 fF/um (47.4 fF, the

@@ -1,19 +1,19 @@
 name,figure,value
 bpf_array,bench_latency_cycles,67
 bpf_array,bench_packets_per_cycle,1
-bpf_array,cell_area_um2,3586.24
-bpf_array,core_area_um2,154042
-bpf_array,die_area_um2,158268
+bpf_array,cell_area_um2,3673.94
+bpf_array,core_area_um2,128217
+bpf_array,die_area_um2,132157
 bpf_array,excepted_endpoints,576
 bpf_array,exceptions,8
-bpf_array,hold_slack_ns,0.016224
+bpf_array,hold_slack_ns,0.016754
 bpf_array,max_delays_ns,10.941
 bpf_array,period_ns,0.941
-bpf_array,power_mw,295.146
-bpf_array,setup_slack_ns,0.096643
+bpf_array,power_mw,295.206
+bpf_array,setup_slack_ns,0.059894
 bpf_array,synth_cells,5973
 bpf_array,timed_endpoints,25408
-bpf_array,wire_length_um,1.60864e+06
+bpf_array,wire_length_um,1.53688e+06
 bpf_tile,bench_latency_cycles,8
 bpf_tile,bench_packets_per_cycle,1
 bpf_tile,cell_area_um2,5276.9
