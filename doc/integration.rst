@@ -56,17 +56,17 @@ so a host that may meet one reads ``RESET_SEEN`` after each batch of counter
 reads and discards the batch when it is set.
 
 The block's clock figures on the routed top at SS are given in the table
-below (run top-route-5). The tiles count with the insertion delay of their
-timing views.
+below (run top-area-1, release 1.1's beside it). The tiles count with the
+insertion delay of their timing views.
 
-=================================== ===================
-Figure                              Value
-=================================== ===================
-``clk`` insertion, latest sink      608.2 ps
-``clk`` skew over all sinks         125.3 ps
-``clk`` arrival at the tiles        384.0 to 407.0 ps
-Spread between tiles                23.0 ps
-=================================== ===================
+=================================== =================== ===================
+Figure                              Release 1.2         Release 1.1
+=================================== =================== ===================
+``clk`` insertion, latest sink      615.5 ps            608.2 ps
+``clk`` skew over all sinks         124.3 ps            125.3 ps
+``clk`` arrival at the tiles        391.6 to 417.2 ps   384.0 to 407.0 ps
+Spread between tiles                25.6 ps             23.0 ps
+=================================== =================== ===================
 
 The APB ports are timed with 5.0 ns of input and output delay against
 ``pclk`` (10 ns), with a ``BUFx4`` driver and 5 fF of load.
@@ -99,24 +99,58 @@ beside the top row. The 384 scan pins of the tiles lie on M5 on the long
 edges, under each tile's south pins. Each tile has its chain and
 configuration pins on its north edge, facing the spine, on M3 and M5 in the
 order of ``flow/tile/bpf_tile.pins``, and its scan pins on its south edge.
+The die's pins are given in the table below (pin centres, from the routed
+top of run top-area-1).
 
-The block is 779.49 x 203.04 um and uses M1 to M7 for signals; M8 and M9
-carry power. Supply enters from VDD and VSS bumps in a 50 um checkerboard
-of 16 columns by 4 rows, centred on the block, with 16 um pads. Column i
-stands at x = 14.745 + 50 i um and row j at y = 26.52 + 50 j um, and the
-bump feeds VDD where i + j is even and VSS where it is odd. The bump centres
-are given in the table below. The block's M9 mesh has two or more straps of
-each bump's rail under its footprint, and the feed points that sign-off
-uses are listed in ``signoff/bpf_array.power.toml``.
+================================ ======= ======== ====== =====================
+Pins                             Count   Edge     Layers Centres (um)
+================================ ======= ======== ====== =====================
+Ingress (``in_*``)               289     left     M4, M6 x 0.144, y 2.220 to
+                                                         61.692
+Clocks, resets, APB, top scan    104     left     M4, M6 x 0.144, y 62.076 to
+                                                         115.024
+Egress (``out_*``)               284     left     M4, M6 x 0.144, y 115.356 to
+                                                         176.976
+Tile scan, tiles 0 to 3          192     bottom   M5     y 0.144, x 16.428 to
+                                                         732.252
+Tile scan, tiles 4 to 7          192     top      M5     y 179.136, x 16.428 to
+                                                         732.252
+================================ ======= ======== ====== =====================
+
+The block is 737.154 x 179.28 um (132,157 um2) and uses M1 to M7 for
+signals; M8 and M9 carry power. Supply enters from VDD and VSS bumps in a
+50 um checkerboard of 15 columns by 4 rows, centred on the block, with
+16 um pads. Column i stands at x = 18.577 + 50 i um and row j at
+y = 14.64 + 50 j um, and the bump feeds VDD where i + j is even and VSS
+where it is odd, 30 bumps a rail. The bump centres are given in the table
+below. The block's M9 mesh has two or more straps of each bump's rail under
+its footprint, and the feed points that sign-off uses are listed in
+``signoff/bpf_array.power.toml``.
 
 ======== ================================== ==================================
 y (um)   VDD bump centres, x (um)           VSS bump centres, x (um)
 ======== ================================== ==================================
-26.52    14.745 to 714.745, every 100       64.745 to 764.745, every 100
-76.52    64.745 to 764.745, every 100       14.745 to 714.745, every 100
-126.52   14.745 to 714.745, every 100       64.745 to 764.745, every 100
-176.52   64.745 to 764.745, every 100       14.745 to 714.745, every 100
+14.64    18.577 to 718.577, every 100       68.577 to 668.577, every 100
+64.64    68.577 to 668.577, every 100       18.577 to 718.577, every 100
+114.64   18.577 to 718.577, every 100       68.577 to 668.577, every 100
+164.64   68.577 to 668.577, every 100       18.577 to 718.577, every 100
 ======== ================================== ==================================
+
+The tiles stand at the positions in the table below (lower left corner of
+each tile's outline; the top row is mirrored about the x axis).
+
+====== ============ ============== =============
+Tile   Orientation  x (um)         y (um)
+====== ============ ============== =============
+0      R0           12.960         4.320
+1      R0           193.968        4.320
+2      R0           374.976        4.320
+3      R0           555.984        4.320
+4      MX           555.984        115.290
+5      MX           374.976        115.290
+6      MX           193.968        115.290
+7      MX           12.960         115.290
+====== ============ ============== =============
 
 6.1 Power and drop
 ------------------
@@ -125,33 +159,33 @@ Sign-off measures power on the bench's workload, a sustained run of a
 program that uses every stage on random headers, one each ``clk`` cycle, at
 TT with the activity of every pin (100% annotated) and extracted wires.
 Glitch power is not counted. The figures of each level are given in the
-table below, from runs tile-pin-band-1 and top-route-5. The top after its
-ECO (run eco-1) gave the same figures to the digits shown. The top's figure
-holds its eight tiles at the tile's own 35.74 mW each.
+table below, from runs tile-pin-band-1 and top-area-1 (release 1.1's top,
+run release-1.1, read 295.15 mW and 1.815% and 1.824% of drop). The top's
+figure holds its eight tiles at the tile's own 35.74 mW each.
 
 ============================ ================== ==================
 Figure                       Tile               Top (whole block)
 ============================ ================== ==================
-Workload power               35.74 mW           295.15 mW
-Internal                     20.26 mW           4.30 mW
-Switching                    15.48 mW           4.88 mW
+Workload power               35.74 mW           295.21 mW
+Internal                     20.26 mW           4.40 mW
+Switching                    15.48 mW           4.85 mW
 Leakage                      0.011 mW           0.009 mW
-Clock network                4.46 mW            1.21 mW
+Clock network                4.46 mW            1.30 mW
 Tiles                        \-                 285.95 mW
 Workload length              3,782 ns           7,046 ns
 Drop limit (share of 0.7 V)  0.3%               2.1%
-Worst VDD drop               0.238% (1.67 mV),  1.815% (12.7 mV),
-                             cell hop_out826    tile 5's node
-Worst VSS drop               0.242% (1.69 mV),  1.824% (12.8 mV),
-                             cell hop_out212    tile 4's node
+Worst VDD drop               0.238% (1.67 mV),  1.777% (12.4 mV),
+                             cell hop_out826    tile 3's node
+Worst VSS drop               0.242% (1.69 mV),  1.743% (12.2 mV),
+                             cell hop_out212    tile 6's node
 ============================ ================== ==================
 
 The internal, switching, leakage and clock rows of the top count its own
 cells only. The drop limit of 3% per rail holds at 1.25 times the
 workload's power, so each level's drop is judged at the workload's power
 against its share of 3% / 1.25 = 2.4%. The two levels together come to
-1.25 x (0.238 + 1.815) = 2.57% on VDD and 1.25 x (0.242 + 1.824) = 2.58% on
-VSS (``make targets``).
+1.25 x (0.238 + 1.777) = 2.52% on VDD and 1.25 x (0.242 + 1.743) = 2.48% on
+VSS (``make targets``, run top-area-1).
 
 The maps below show each rail's drop at every cell, from sign-off's
 voltage files (``make ir-maps``): the tile's VDD and VSS first, white at
@@ -209,13 +243,14 @@ Bump feed points    \-                                    ``bpf_array.power.toml
 8 Status
 ========
 
-Both levels are signed off. Release 1.1 is commit 3c1708d: the tile of
-release 1.0 (run tile-pin-band-1) and the top of release 1.0 with a
-functional ECO of two cells (run eco-1), which makes a ``COUNT_LO`` read that
-meets the fall of ``rst_n`` return the count (section 4). On it,
-``make release`` from a fresh clone rebuilt the base, found it equal to
-release 1.0, applied the ECO, passed both sign-offs under the release bars
-and every own check, and built the views of section 7 (run release-1.1).
-Release 1.0 is commit a6fd8e9 (run release-1.0). DRC is judged on
-sign-off's samples of windows, given in those records. Crosstalk is not
-analysed.
+Both levels are signed off. Release 1.2 is commit 8aaf696: the tile of
+release 1.0 (run tile-pin-band-1, rebuilt and checked against its hashes)
+and the top rebuilt on a die of 737.154 x 179.28 um (run top-area-1), with
+the RTL of release 1.1, in which a ``COUNT_LO`` read that meets the fall of
+``rst_n`` returns the count (section 4). On it, ``make release`` from a
+fresh clone passed both sign-offs under the release bars and every own
+check, and built the views of section 7 (run release-1.2). Release 1.1 is
+commit 3c1708d (run release-1.1) and release 1.0 commit a6fd8e9 (run
+release-1.0); each is built by ``make release`` on its own checkout. DRC is
+judged on sign-off's samples of windows, given in those records. Crosstalk
+is not analysed.

@@ -41,4 +41,9 @@ eco-1              1a3af95  sign-off     +96.6     0        +16.2   0         0 
 scan-verilator-1   029cb56  simulation   \-        \-       \-      \-        \-     \-           scan_verilator_1.rst
 release-1.1 tile   3c1708d  release      +41.0     0        +7.7    0         0      5,276.9      release_1_1.rst
 release-1.1 top    3c1708d  release      +96.6     0        +16.2   0         0      3,586.2      release_1_1.rst
+spine-cut-1        57d4b3c  global route +48.9     0        +19.7   0         \-     \-           spine_cut_1.rst
+spine-trial-1      f9af08a  global route +35.4     0        +20.0   0         \-     \-           spine_trial_1.rst
+spine-trial-2      f9af08a  global route +36.2     0        +19.6   0         \-     \-           spine_trial_1.rst
+spine-trial-3      7341e6e  global route +40.8     0        +20.0   0         \-     \-           spine_trial_1.rst
+top-area-1         1dee4d6  sign-off     +59.9     0        +16.8   0         0      3,673.9      top_area_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================

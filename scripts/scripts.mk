@@ -154,8 +154,8 @@ tile-clock: $(BUILD)/bpf_array/6_final.odb
 # Each rail's drop at every cell, and at each tile's one node in the top,
 # from each level's sign-off, drawn white at the level's share of 0.7 V
 # (0.3% in the tile, 2.1% in the top)
-doc/images/bpf_array_drop_%.png: $(ARRAY_SIGNOFF)/report.json scripts/ir_map.py
-	python3 scripts/ir_map.py $(ARRAY_SIGNOFF)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
+doc/images/bpf_array_drop_%.png: $(BUILD)/signoff/bpf_array/report.json scripts/ir_map.py
+	python3 scripts/ir_map.py $(BUILD)/signoff/bpf_array/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
 	  --supply $(if $(filter vdd,$*),0.7,0) --def $(BUILD)/bpf_array/6_final.def --scale-mv 14.7
 
 doc/images/bpf_tile_drop_%.png: $(BUILD)/signoff/bpf_tile/report.json scripts/ir_map.py
