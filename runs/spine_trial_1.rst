@@ -123,8 +123,8 @@ Twelve spine heights, in pairs of rows from 51.30 to 61.56 um, were taken
 through the floorplan, scan and grid stages in a scratch copy with the
 height forced. Three came out whole: 51.30, 59.94 and 61.56 um, where the
 first strap's centre lies 1.98, 0.30 and 1.11 um from the core's edge. The
-nine others had pieces, with the first strap's centre 2.52 to 5.76 um from
-the edge. The floorplan therefore takes the nearest height to the need at
+nine others had pieces; for them the grid stage's offset puts the first
+strap's centre 2.52 to 5.76 um from the edge. The floorplan therefore takes the nearest height to the need at
 which the first strap's edge lies less than a strap gap (1.0 um) from the
 core's edge, with the worst cut at most 75% of the free tracks, which trial
 2's 78% bounds. That is 51.30 um, 2.16 um under trial 1, at 72.5% by the
