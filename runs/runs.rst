@@ -46,4 +46,6 @@ spine-trial-1      f9af08a  global route +35.4     0        +20.0   0         \-
 spine-trial-2      f9af08a  global route +36.2     0        +19.6   0         \-     \-           spine_trial_1.rst
 spine-trial-3      7341e6e  global route +40.8     0        +20.0   0         \-     \-           spine_trial_1.rst
 top-area-1         1dee4d6  sign-off     +59.9     0        +16.8   0         0      3,673.9      top_area_1.rst
+release-1.2 tile   8aaf696  release      +41.0     0        +7.7    0         0      5,276.9      release_1_2.rst
+release-1.2 top    8aaf696  release      +59.9     0        +16.8   0         0      3,673.9      release_1_2.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
