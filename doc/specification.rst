@@ -341,13 +341,13 @@ M9         2.0 um   6.0 um         M8, bumps (16 um pads)
 The project's estimate of this grid (``make ir-estimate-array``, and
 ``make ir-estimate-floorplan`` before placement), with each tile's current
 spread over its 715 stitches a rail, reads 0.74% on VDD and 0.75% on VSS at
-floorplan on the die of release 1.2 (0.87% and 0.97% on release 1.1's). Sign-off draws a tile's whole current at the
-middle of each of its M6 straps, on the tile's centre line, so the mesh
-must carry it sideways to that line. The estimate with the current drawn
-that way reads 2.40% and 2.34% (2.41% and 2.46% on release 1.1's die), of
-which the mesh from the bumps to M9 over the tile takes 13 to 14 mV, M7
-about 1.5 mV and M6 about 2 mV. Sign-off reads 1.78% on VDD and 1.74% on VSS on
-the routed top (run top-area-1; 1.81% and 1.82% in release 1.1), so the
+floorplan on the die of release 1.2 (0.87% and 0.97% on release 1.1's).
+Sign-off draws a tile's whole current at the middle of each of its M6
+straps, on the tile's centre line, so the mesh must carry it sideways to
+that line. The estimate with the current drawn that way reads 2.40% and
+2.34% (2.41% and 2.46% on release 1.1's die), of which the mesh from the
+bumps to M9 over the tile takes 13 to 14 mV, M7 about 1.5 mV and M6 about
+2 mV. Sign-off reads 1.78% on VDD and 1.74% on VSS on the routed top (run top-area-1; 1.81% and 1.82% in release 1.1), so the
 estimate stands above it, as it did on the earlier grids. With the tile's
 0.24% the two levels come to 2.52% and 2.48% at 1.25 times the workload's
 power.
