@@ -77,3 +77,12 @@ The own checks that followed printed the lines below.
 ``build/handoff/bpf_tile`` and ``build/handoff/bpf_array``: both GDS, LEF,
 Liberty and SPEF at SS, TT and FF, netlists, SDC for both modes, scan
 chains, the tile's pin order and the top's bump feed points.
+
+3 Another DRC draw
+==================
+
+After the run, ``signoff run signoff/bpf_array.toml --only drc --seed 2``
+on the release's database drew another 267 of the top's 1,332 windows and
+passed (30 min 27 s, 8 threads; 534,916 markers in the 15 rules that stock
+blocks break too, not judged). How far its windows overlap the default
+draw's was not measured.
