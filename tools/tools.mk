@@ -29,7 +29,7 @@ define synth_level
 $(2)/synth.stamp: $(3) FORCE
 	@mkdir -p $(2)
 	@{ sha256sum $(3) constraints/$(1).sdc tools/synth.tcl; \
-	   echo "vt $(SYNTH_VT) blackbox $(4)"; } > $(2)/synth.stamp.new
+	   echo "vt $(SYNTH_VT) blackbox $(4) clock period $(CLK_PERIOD_PS) ps"; } > $(2)/synth.stamp.new
 	@cmp -s $(2)/synth.stamp.new $(2)/synth.stamp || mv $(2)/synth.stamp.new $(2)/synth.stamp
 	@rm -f $(2)/synth.stamp.new
 
