@@ -10,7 +10,8 @@ Packet-Filter Stage Array: Specification
 ========
 
 The array runs a compiled eBPF filter on one packet header per cycle at
-1.0625 GHz (941 ps) in the ASAP7 kit. The host compiler turns straight-line
+1.2 GHz (833 ps) or, as its second speed grade, 1.0625 GHz (941 ps), in the
+ASAP7 kit (section 7.1). The host compiler turns straight-line
 filter code, with bounded loops unrolled and branches predicated, into one
 instruction for each stage of a chain. The chain is built from eight identical
 hardened tiles (``bpf_tile``) under the top (``bpf_array``). Each tile holds
@@ -89,8 +90,8 @@ The clocks are given in the table below.
 ======== =========== ========================================================
 Clock    Period      Registers
 ======== =========== ========================================================
-``clk``  941 ps      every tile, ingress, egress, row crossing, counters,
-                     drain monitor, configuration distribution, main half
+``clk``  833 ps or   every tile, ingress, egress, row crossing, counters,
+         941 ps      drain monitor, configuration distribution, main half
                      of the handshake
 ``pclk`` 10 ns       APB slave and its half of the handshake
 ======== =========== ========================================================
@@ -355,33 +356,140 @@ power.
 7 Timing budget
 ===============
 
-The main clock is 941 ps at SS, 0.63 V, 100 C, with 30 ps setup and 10 ps hold
-uncertainty and 5% derates, with hold also checked at FF. Ingress inputs arrive
-425 ps after the clock and egress outputs must leave 375 ps before it, so the
-ingress and egress registers sit beside the left-edge pins.
+7.1 Speed grades
+----------------
 
-A tile-to-tile hop runs from the output rank of one tile over one tile pitch
-of spine (181 um in release 1.2) plus two legs to its track, up to about
-250 um, to the first rank of the next. Both tiles are signed off alone
-against their own port delays, so the hop closes whenever both pass only if
-the tile's output delay plus its input delay covers the period less the
-uncertainty (941 - 30 = 911 ps) plus the spine's wire delay and the skew
-between tiles (about 250 ps), about 1,200 ps in all. The tile's SDC uses 700 ps on ``out_``
-and 500 ps on ``in_``, which leaves 211 ps from the output rank to the pins
-and 411 ps from the pins into the first rank. The configuration and reset
-inputs are registered along the spine and get the same input budget. Flat
-timing across both levels is checked by a project script.
+The array comes in two speed grades of one layout. The layout is closed
+at the fast grade's period and signed off at both.
 
-A hop's wire and the skew between its two tiles must therefore fit in
-1,200 - 911 = 289 ps. The router runs hops on M2, M4 and M6, and M2 has
-46 ohm/um against 20 on M4, so a 113 um half hop has about 5.2 kohm on M2
-against 2.3 kohm on M4; a lower spine puts more hops on M2. ``make
+========= ========= ========== ==============================================
+Grade     ``clk``   Frequency  Use
+========= ========= ========== ==============================================
+``g1200`` 833 ps    1.2 GHz    one 800GbE port at line rate with minimum
+                               frames (84 bytes a frame with preamble and
+                               gap: 1.19 Gpackets/s)
+``g1062`` 941 ps    1.0625 GHz the grade of releases 1.0 to 1.2
+========= ========= ========== ==============================================
+
+Each grade is timed at SS, 0.63 V, 100 C, with 30 ps setup and 10 ps hold
+uncertainty and 5% derates, with hold also checked at FF. The rest is the
+same at both grades: ingress inputs arrive 425 ps after the clock and egress
+outputs must leave 375 ps before it, as absolute delays, so the ingress and
+egress registers sit beside the left-edge pins; APB has 5 ns each way at
+100 MHz, and shift runs at 100 MHz. Latency is counted in cycles (8 a tile,
+67 the array), one packet a cycle. The constraints take the grade's period
+from ``CLK_PERIOD_PS``; sign-off sets it from the grade's settings, and make
+sets it to the fast grade's for synthesis and the layout.
+
+7.2 Tile port budgets
+---------------------
+
+Both tiles of a hop are signed off alone against their own port delays,
+so a hop closes whenever both pass only if the budgets of one hop add up to
+the period less the setup uncertainty, counted once. The budgets are
+therefore arrival times after the clock edge at the tile's registers (the
+mean arrival), the same at both grades, and the tile's SDC turns them into
+delays of the grade's period:
+
+=================== ============ ============================ ================
+Budget              Arrival      SDC delay                    At 833 / 941 ps
+=================== ============ ============================ ================
+``out_`` data at    220 ps       output max T - 30 - 220      583 / 691 ps
+the pin
+``in_``, ``cfg_``,  470 ps       input max 470                470 / 470 ps
+``rst_n`` latest
+hop wire and skew   250 ps       (470 - 220)
+register behind an  T - 30 - 470                              333 / 441 ps
+input
+=================== ============ ============================ ================
+
+The sum is 220 + 250 + (T - 30 - 470) = T - 30. The timer takes the 30 ps
+from every setup check, the output's too. The output delay gives it back,
+so that the ``out_`` check reads the arrival against 220 ps itself, and the
+uncertainty is spent once, at the register behind the input. Release 1.2's
+700 ps on ``out_`` and 500 ps on ``in_`` left 211 ps for the output and
+289 ps for the hop; held as delays at 833 ps, they would have left the
+output 103 ps.
+
+7.3 Path classes
+----------------
+
+Each class of ``clk`` path, its slack on release 1.2's layout at 941 ps
+(run release-1.2 and its flat timing, and a timing run of release 1.2's
+routed tile in the layout tool with its own SDC), the same delays at
+833 ps, and the target at 833 ps. The flat worst path comes first. A class
+named as an arrival or a delay is counted from the mean clock arrival of
+its level's registers.
+
+============================== ======================= ========== ===============================
+Class                          Release 1.2 at 941 ps   Same at    Target at 833 ps
+                                                       833 ps
+============================== ======================= ========== ===============================
+flat worst (tile 1, ALU        +48.7 ps                -59.3 ps   >= 0 flat, both grades
+``operand_b`` to
+``execute_result``)
+inside the tile, register to   +48.7 ps (same path)    -59.3 ps   >= 0 in the tile's sign-off,
+register                                                          with 4 ps of flow margin
+tile ``out_``                  arrival 170 ps (+41.0   170 ps     arrival <= 220 ps
+                               against 700 ps)
+tile ``in_``                   291 ps from the pin     291 ps     <= 333 ps
+                               (+120 against 500 ps)
+tile ``cfg_``                  326 ps from the pin     326 ps     <= 333 ps
+tile ``rst_n``                 295 ps from the pin     295 ps     <= 333 ps
+hop wire and skew              206.2 ps (197.2 pin to  206.2 ps   <= 250 ps (``make hop-delay``)
+                               pin, 9.0 skew)
+hop, flat                      +257.6 ps               +149.6 ps  >= 0 flat
+ingress into tile 0            +494.4 ps flat          +386.4 ps  >= 0 flat
+tile 3 through the row         +606.2 / +400.3 ps      +498.2 /   >= 0 flat
+crossing into tile 4           flat                    +292.3 ps
+tile 7 into egress             +254.0 ps flat          +146.0 ps  >= 0 flat
+configuration stages into      +150.7 ps flat (tile 4) +42.7 ps   >= 0 flat
+each tile
+reset stages into each tile    +139.6 ps flat (tile 4) +31.6 ps   >= 0 flat
+top's own paths                +59.9 ps (the carry of  -48.1 ps   >= 0 in the top's sign-off
+                               a 64-bit verdict
+                               counter)
+clk and pclk crossings         +531.8 ps against       +423.8 ps  >= 0 against 833 ps
+                               941 ps                  against
+                                                       833 ps
+============================== ======================= ========== ===============================
+
+The configuration and reset wires reach tile 4 late (518 and 465 ps after
+the edge at 941 ps) but end on short paths inside it; flat timing, not
+the tile's budget, judges them.
+
+7.4 Crossings
+-------------
+
+Every path between ``clk`` and ``pclk`` is bounded by one period of the
+faster clock, counted without the trees, so the bound is 833 ps at the
+fast grade and 941 ps at the other. Sign-off checks each crossing against
+it at each grade.
+
+7.5 Threshold plan
+------------------
+
+Synthesis maps to RVT and LVT cells, and the clock trees are LVT in the tile
+and RVT at the top. The layout's timing repair may swap a cell on a failing
+path to SLVT, and takes SLVT nowhere else; no level is mapped to SLVT as a
+whole. SLVT stays at most 25% of each level's cells, counted by ``make
+targets`` (fillers and decaps apart).
+
+7.6 Hops
+--------
+
+A tile-to-tile hop runs from the output rank of one tile over one tile
+pitch of spine (181 um) plus two legs to its track, up to about 250 um, to
+the first rank of the next. The router runs hops on M2, M4 and M6, and M2
+has 46 ohm/um against 20 on M4, so a 113 um half hop has about 5.2 kohm on
+M2 against 2.3 kohm on M4; a lower spine puts more hops on M2. ``make
 hop-delay`` gives each hop's delay at SS from the tile's ``out_`` pin to the
 next tile's ``in_`` pin, through its middle repeater, by the layer that
 holds most of its length, and the skew between the two tiles' clock pins.
-The margin is 289 ps less both. On the routed top of release 1.2, with
-extracted wires (run top-area-1), the figures are given in the table below;
-each trial at global route is in runs spine-cut-1 and spine-trial-1 to -3.
+The margin is 250 ps less both. On the routed top of release 1.2, with
+extracted wires (run top-area-1), the figures against release 1.2's budget
+of 289 ps are given in the table below; each trial at global route is in
+runs spine-cut-1 and spine-trial-1 to -3.
 
 ====== ====== =========== =========== =========== ======== ==========
 Layer  Hops   Wire mean   Wire max    Pin to pin  Skew     Margin
