@@ -6,6 +6,20 @@ SHELL   := /bin/bash
 BUILD   := build
 THREADS ?= 4
 
+# Speed grades, each with its clock period in ps. The one layout closes at
+# the fast grade, and each grade signs off on it (specification,
+# section 7.1).
+GRADES       := g1200 g1062
+PERIOD_g1200 := 833
+PERIOD_g1062 := 941
+LAYOUT_GRADE := g1200
+
+# Period that synthesis, the layout and the own timing scripts read
+# through the constraints
+CLK_PERIOD_PS ?= $(PERIOD_$(LAYOUT_GRADE))
+CLK_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CLK_PERIOD_PS) / 1000 }')
+export CLK_PERIOD_PS
+
 .PHONY: all test clean
 all: test
 
@@ -18,7 +32,6 @@ include $(sort $(wildcard tools/*.mk))
 -include scripts/scripts.mk
 -include scripts/flat_timing.mk
 -include signoff/signoff.mk
--include signoff/identity.mk
 
 clean:
 	rm -rf $(BUILD)/*

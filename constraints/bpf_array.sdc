@@ -20,7 +20,12 @@ if {$timing_mode ni {func shift flow}} {
 # Clocks
 # ----------------------------------------------------------------------
 
-set clk_period  941
+# The speed grade's period in ps: a variable of the sign-off mode, and of
+# make for synthesis and the layout, which close at the fast grade.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "bpf_array.sdc: CLK_PERIOD_PS, the speed grade's period in ps, is not set"
+}
+set clk_period  $::env(CLK_PERIOD_PS)
 set pclk_period 10000
 if {$timing_mode eq "shift"} {
   set clk_period 10000
@@ -109,7 +114,7 @@ set_input_delay {*}$clk_outside -min 0                           [get_ports scan
 # shift clock, and shift mode times it at that period. The flow leaves it
 # free at the functional clock so that shift paths get hold repair, and
 # bounds its setup by the shift period, or repair would build the whole
-# enable tree for 941 ps.
+# enable tree at the functional period.
 if {$timing_mode eq "flow"} {
   set shift_period 10000
   set_max_delay $shift_period -from [get_ports scan_en]

@@ -20,13 +20,19 @@ if {$timing_mode ni {func shift flow}} {
 # Clock
 # ----------------------------------------------------------------------
 
-set clk_period 941
+# The speed grade's period in ps: a variable of the sign-off mode, and of
+# make for synthesis and the layout, which close at the fast grade.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "bpf_tile.sdc: CLK_PERIOD_PS, the speed grade's period in ps, is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
 if {$timing_mode eq "shift"} {
   set clk_period 10000
 }
 
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
+set setup_uncertainty 30
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
 # ----------------------------------------------------------------------
@@ -71,16 +77,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Snapshot chain, configuration and reset
-# Input and output budgets add up to a whole hop between neighbouring
-# tiles (911 ps, up to about 250 ps of spine wire, 40 ps of skew), so a
-# hop closes whenever both tiles close alone. The -15 ps output minimum
-# keeps each output steady 15 ps past the edge. With the 10 ps hold
-# uncertainty and the hop wire, which takes at least 24 ps at FF (180 um
-# of M7), that covers the 40 ps of skew between tiles.
+# The budgets are arrival times after the clock edge at the registers,
+# the same at both speed grades (specification, section 7.2). An out_ pin
+# carries its data by out_arrival; an in_, cfg_ or rst_n pin may get its
+# data as late as in_arrival. The hop between neighbouring tiles keeps
+# in_arrival - out_arrival = 250 ps for the spine wire and the skew
+# between the tiles, and the register behind an in_ pin gets the rest of
+# the period less the setup uncertainty. The uncertainty is counted once
+# in a hop, at the input: the output delay gives it back, so that the
+# out_ check reads the arrival against out_arrival itself.
+set in_arrival  470
+set out_arrival 220
 set chain_inputs [get_ports {in_* cfg_* rst_n}]
-set_input_delay  {*}$outside -max 500 $chain_inputs
-set_input_delay  {*}$outside -min 0   $chain_inputs
-set_output_delay {*}$outside -max 700 [get_ports out_*]
+set_input_delay  {*}$outside -max $in_arrival $chain_inputs
+set_input_delay  {*}$outside -min 0           $chain_inputs
+set_output_delay {*}$outside -max [expr {$clk_period - $setup_uncertainty - $out_arrival}] [get_ports out_*]
+
+# The -15 ps output minimum keeps each output steady 15 ps past the edge.
+# With the 10 ps hold uncertainty and the hop wire, which takes at least
+# 24 ps at FF (180 um of M7), that covers the 40 ps of skew between
+# tiles.
 set_output_delay {*}$outside -min -15 [get_ports out_*]
 
 # Scan

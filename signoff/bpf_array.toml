@@ -2,8 +2,17 @@
 # bpf_array.toml: sign-off configuration of the filter array top
 # ======================================================================
 
-include = ["signoff/bpf_array.limits.toml", "signoff/bpf_array.power.toml"]
-design  = "designs/bpf_array.json"
+# One configuration for both speed grades: -D grade=g1062 selects the
+# 1.0625 GHz grade, and the default is the 1.2 GHz grade. The grade names
+# the run, its design description (whose bench runs at the grade's
+# period), a file of the grade's own settings (signoff/bpf_array-GRADE.toml)
+# and the tile's run of the same grade, whose power the top counts.
+include = ["signoff/bpf_array.limits.toml", "signoff/bpf_array.power.toml", "signoff/bpf_array-$grade.toml"]
+name    = "bpf_array-$grade"
+design  = "designs/bpf_array-$grade.json"
+
+[vars]
+grade = "g1200"
 
 [files]
 synth = "build/bpf_array/1_synth.v"
@@ -19,18 +28,23 @@ name = "bpf_tile"
 lef  = "build/bpf_tile/views/bpf_tile.lef"
 gds  = "build/bpf_tile/6_final.gds"
 lib  = { slow = "build/bpf_tile/views/bpf_tile_ss.lib", typical = "build/bpf_tile/views/bpf_tile_tt.lib", fast = "build/bpf_tile/views/bpf_tile_ff.lib" }
+report = "build/signoff/bpf_tile-$grade/report.json"
 
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
+# The constraints take the clock period from CLK_PERIOD_PS, which each
+# grade's file sets as period_ps.
 [[mode]]
 name = "func"
 sdc  = ["constraints/bpf_array.sdc"]
+vars = { CLK_PERIOD_PS = "$period_ps" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/bpf_array.sdc"]
+vars = { CLK_PERIOD_PS = "$period_ps" }
 
 # ----------------------------------------------------------------------
 # Port budgets in shift mode, scan ports, clocks and resets

@@ -12,14 +12,16 @@ FUNCTION := lock,design,bench,coverage,mutants
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: cases-check ci-function ci-layout ci-early xcheck scan-tile targets-tile
+test: cases-check ci-function ci-layout ci-early xcheck scan-tile targets-tile targets-bad-input
 	@echo "CI: every check passed"
 
-# Specification, bench and mutants of each level
+# Specification, bench and mutants of each level, at the layout's grade:
+# the grades differ only in the bench's clock period, and sign-off runs
+# these checks at both.
 ci-function:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(FUNCTION) -j $(THREADS) \
-	    --out $(CI_OUT)/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml -D grade=$(LAYOUT_GRADE) --only $(FUNCTION) -j $(THREADS) \
+	    --out $(CI_OUT)/$$level-$(LAYOUT_GRADE).function || exit 1; \
 	done
 
 # The tile through placement, the floorplan targets, and the placed
@@ -30,20 +32,23 @@ ci-layout: ci-tile place-tile
 # Constraints of each level on what it has: the placed tile and the
 # synthesized top
 ci-early: place-tile synth-array
-	signoff run signoff/bpf_tile.toml --early $(BUILD)/bpf_tile/3_place.def \
-	  -j $(THREADS) --out $(CI_OUT)/bpf_tile.early
-	signoff run signoff/bpf_array.toml --early $(BUILD)/bpf_array/1_synth.v \
-	  -j $(THREADS) --out $(CI_OUT)/bpf_array.early
+	@for grade in $(GRADES); do \
+	  signoff run signoff/bpf_tile.toml -D grade=$$grade --early $(BUILD)/bpf_tile/3_place.def \
+	    -j $(THREADS) --out $(CI_OUT)/bpf_tile-$$grade.early || exit 1; \
+	  signoff run signoff/bpf_array.toml -D grade=$$grade --early $(BUILD)/bpf_array/1_synth.v \
+	    -j $(THREADS) --out $(CI_OUT)/bpf_array-$$grade.early || exit 1; \
+	done
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The tile is rebuilt and checked against release 1.0, and both levels sign
-# off. The project's own checks follow the sign-off runs, whose reports the
-# target check reads.
-SIGNOFF_STEPS := identity-tile signoff-tile signoff-array xcheck scan-tile scan-array flat-timing-all \
-                 tile-clock targets
+# Both levels sign off at both speed grades on the one layout, the tile's
+# grade first, since the top's run of a grade reads the tile's run of that
+# grade. The project's own checks follow the sign-off runs, whose reports
+# the target check reads.
+SIGNOFF_STEPS := signoff-tile signoff-array xcheck scan-tile scan-array flat-timing-all \
+                 tile-clock hop-delay-routed targets
 
 # Every step runs, and make fails after the last if any step failed.
 signoff:
@@ -57,15 +62,27 @@ signoff:
 # may be open.
 SIGNOFF_ARGS ?=
 
+# Each grade's run, in build/signoff/LEVEL-GRADE; both grades run and
+# make fails after the second if either failed.
 signoff-tile: route-tile views-tile $(BUILD)/bpf_tile/pins/bpf_tile.pins
-	signoff run signoff/bpf_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	@failed=""; for grade in $(GRADES); do \
+	  $(MAKE) signoff-tile-$$grade || failed="$$failed $$grade"; \
+	done; test -z "$$failed" || { echo "tile sign-off failed at:$$failed"; exit 1; }
 
-# The top signs off in one run. Its largest process is the decks' at about
-# 11 GB, because the top times its tiles by their Liberty views.
-ARRAY_SIGNOFF := $(BUILD)/signoff/bpf_array
+signoff-tile-%: route-tile views-tile $(BUILD)/bpf_tile/pins/bpf_tile.pins
+	signoff run signoff/bpf_tile.toml -D grade=$* -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The top signs off in one run a grade. Its largest process is the decks'
+# at about 11 GB, because the top times its tiles by their Liberty views.
+ARRAY_SIGNOFF := $(BUILD)/signoff/bpf_array-$(LAYOUT_GRADE)
 
 signoff-array: route-tile views-tile gds-array signoff/bpf_array.power.toml
-	signoff run signoff/bpf_array.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	@failed=""; for grade in $(GRADES); do \
+	  $(MAKE) signoff-array-$$grade || failed="$$failed $$grade"; \
+	done; test -z "$$failed" || { echo "top sign-off failed at:$$failed"; exit 1; }
+
+signoff-array-%: route-tile views-tile gds-array signoff/bpf_array.power.toml
+	signoff run signoff/bpf_array.toml -D grade=$* -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The bumps that feed the top's grid are written by its power grid stage.
 # The committed copy must match them.

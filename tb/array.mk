@@ -7,7 +7,7 @@ ARRAY_RTL      := rtl/bpf_pkg.sv $(filter-out rtl/bpf_pkg.sv,$(sort $(wildcard r
 ARRAY_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ARRAY_BENCH    := model/bpf_model.sv tb/bpf_array_tb.sv
 ARRAY_INCLUDES := $(wildcard tb/array/*.svh)
-ARRAY_PERIOD   := +period_ns=0.941
+ARRAY_PERIOD   := +period_ns=$(CLK_PERIOD_NS)
 
 # Runs of the bench, plusargs joined by commas as sign-off names them
 ARRAY_RUNS := test=workload \

@@ -6,10 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TILE_TB_DIR    := $(BUILD)/tb_tile
 TILE_TB_BIN    := $(TILE_TB_DIR)/obj_dir/bpf_tile_tb
-TILE_TB_PERIOD := 0.941
+TILE_TB_PERIOD := $(CLK_PERIOD_NS)
 TILE_TB_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpf_tile.json"))["files"]))')
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bpf_tile-$(LAYOUT_GRADE).json"))["files"]))')
 TILE_TB_SOURCES := model/bpf_model.sv tb/bpf_tile_tb.sv
 
 # One entry a run: plusargs joined by commas
@@ -22,7 +22,7 @@ TILE_TB_RUNS := test=random,seed=1 test=random,seed=2 test=random,seed=3 \
 
 bench-tile-build: $(TILE_TB_BIN)
 
-$(TILE_TB_BIN): $(TILE_RTL) $(TILE_TB_SOURCES) designs/bpf_tile.json
+$(TILE_TB_BIN): $(TILE_RTL) $(TILE_TB_SOURCES) designs/bpf_tile-$(LAYOUT_GRADE).json
 	@mkdir -p $(TILE_TB_DIR)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
 	  --top-module bpf_tile_tb --Mdir $(TILE_TB_DIR)/obj_dir -o bpf_tile_tb \
