@@ -29,7 +29,7 @@ FORCE:
 define tile_stage
 $(TILE_BUILD)/$(1).stamp: $(2) $(3) FORCE
 	@mkdir -p $(TILE_LOGS)
-	@sha256sum $(2) $(3) > $$@.new
+	@{ sha256sum $(2) $(3); echo "clock period $(CLK_PERIOD_PS) ps"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).stamp
@@ -98,7 +98,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/common/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/common/stream_gds.py --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,R L,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(foreach vt,R L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --top bpf_tile $< $@ > $(TILE_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/6_final_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------

@@ -47,7 +47,7 @@ $(ARRAY_BUILD)/%.odb $(ARRAY_BUILD)/bpf_tile.lef: PNR_THREADS = $(ARRAY_THREADS)
 define array_stage
 $(ARRAY_BUILD)/$(1).stamp: $(2) $(3) FORCE
 	@mkdir -p $(ARRAY_LOGS)
-	@sha256sum $(2) $(3) > $$@.new
+	@{ sha256sum $(2) $(3); echo "clock period $(CLK_PERIOD_PS) ps"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ARRAY_BUILD)/$(1).odb: $(ARRAY_BUILD)/$(1).stamp
@@ -139,8 +139,8 @@ ir-array: PNR_THREADS = $(ARRAY_THREADS)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ARRAY_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE_LEF)
-ARRAY_GDS    := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE_LEF)
+ARRAY_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The tile's GDS is merged once its routed flow has written it; until
 # then the tile stays an empty cell in the top's GDS.
@@ -194,27 +194,35 @@ views-array: $(ARRAY_VIEW_FILES)
 # Hand-off folder
 # ----------------------------------------------------------------------
 
-# Every view of both levels in one folder. Each level's SDC selects its
-# mode from SIGNOFF_MODE, so each mode's copy sets it first. The tile's
-# views are release 1.0's, checked so before they are copied.
+# Every view of both levels in one folder: one layout, its GDS, LEF,
+# netlists and parasitics once, and an SDC for each speed grade and mode.
+# Each level's SDC takes its mode from SIGNOFF_MODE and its period from
+# CLK_PERIOD_PS, so each copy sets both first.
 HANDOFF := $(BUILD)/handoff
 
 define handoff_sdc
 	@mkdir -p $(@D)
-	{ printf '# %s mode of %s, written by make handoff\nset ::env(SIGNOFF_MODE) %s\n\n' $(2) $(notdir $(1)) $(2); cat $(1); } > $@
+	{ printf '# %s mode of %s at grade %s, written by make handoff\nset ::env(SIGNOFF_MODE) %s\nset ::env(CLK_PERIOD_PS) %s\n\n' \
+	    $(3) $(notdir $(1)) $(2) $(3) $(PERIOD_$(2)); cat $(1); } > $@
 endef
 
-$(HANDOFF)/bpf_tile/bpf_tile_%.sdc: constraints/bpf_tile.sdc
-	$(call handoff_sdc,$<,$*)
+define handoff_grade
+$(HANDOFF)/bpf_tile/bpf_tile_$(1)_%.sdc: constraints/bpf_tile.sdc
+	$$(call handoff_sdc,$$<,$(1),$$*)
 
-$(HANDOFF)/bpf_array/bpf_array_%.sdc: constraints/bpf_array.sdc
-	$(call handoff_sdc,$<,$*)
+$(HANDOFF)/bpf_array/bpf_array_$(1)_%.sdc: constraints/bpf_array.sdc
+	$$(call handoff_sdc,$$<,$(1),$$*)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call handoff_grade,$(grade))))
+
+HANDOFF_SDC := $(foreach level,bpf_tile bpf_array,$(foreach grade,$(GRADES),$(foreach mode,func shift,\
+                 $(HANDOFF)/$(level)/$(level)_$(grade)_$(mode).sdc)))
 
 HANDOFF_TILE := $(BUILD)/bpf_tile/6_final.gds $(filter-out %.sdc,$(TILE_VIEW_FILES)) $(BUILD)/bpf_tile/scan_chains.txt
 HANDOFF_TOP  := $(ARRAY_BUILD)/6_final.gds $(ARRAY_VIEW_FILES) $(ARRAY_BUILD)/scan_chains.txt signoff/bpf_array.power.toml
 
-handoff: $(HANDOFF_TILE) $(HANDOFF_TOP) $(foreach level,bpf_tile bpf_array,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
-	$(MAKE) identity-tile
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF)/bpf_tile $(HANDOFF)/bpf_array
 	cp $(HANDOFF_TILE) $(HANDOFF)/bpf_tile/
 	cp $(HANDOFF_TOP) $(HANDOFF)/bpf_array/

@@ -8,7 +8,7 @@
 
 set design_name       bpf_tile
 set site_name         asap7sc7p5t
-set vt_flavors        {R L}
+set vt_flavors        {R L SL}
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
