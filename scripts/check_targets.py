@@ -87,13 +87,24 @@ def utilization(def_path, cells):
     return 100.0 * area / (width * height)
 
 
-def slvt_share(def_path, cells):
+def vt_share(def_path, cells, flavor):
+    """Share in percent of a level's own cells (fillers and decaps apart) of one threshold flavour."""
     components = read_layout(def_path)[2]
     logic = [master for name, master, status, place in components
              if not FILL.match(master) and cells.get(master, (0, ""))[1] == "CORE"]
     need(logic, f"{def_path} has no logic cells")
-    slvt = [master for master in logic if master.endswith("_SL")]
-    return 100.0 * len(slvt) / len(logic), f"{len(slvt)} of {len(logic)} cells"
+    chosen = [master for master in logic if master.endswith(f"_ASAP7_75t_{flavor}")]
+    return 100.0 * len(chosen) / len(logic), f"{len(chosen)} of {len(logic)} cells"
+
+
+def vt_targets(results, def_path, cells, prefix):
+    limit = f"<= {SLVT_SHARE_PCT:g}"
+    share = results.measure(f"{prefix}_slvt_pct", limit, lambda: vt_share(def_path, cells, "SL"))
+    if share is not None:
+        results.line(f"{prefix}_slvt_pct", share[0], limit, share[0] <= SLVT_SHARE_PCT, share[1])
+    share = results.measure(f"{prefix}_lvt_pct", "none", lambda: vt_share(def_path, cells, "L"))
+    if share is not None:
+        results.measured(f"{prefix}_lvt_pct", share[0], f"{share[1]}; figure only")
 
 
 # Each flop's clock traced back to its port through buffers, inverters
@@ -269,7 +280,8 @@ def main():
     parser.add_argument("--clock-figures", help="lines 'clock_skew_ps V' and 'clock_insertion_ps V' of the top")
     parser.add_argument("--skew-limit-ps", type=float)
     parser.add_argument("--insertion-limit-ps", type=float)
-    parser.add_argument("--ir-reports", nargs=2, metavar=("TILE", "TOP"), help="sign-off report.json of each level")
+    parser.add_argument("--ir-reports", nargs=3, action="append", metavar=("GRADE", "TILE", "TOP"),
+                        help="a speed grade and the sign-off report.json of each level at that grade; once a grade")
     parser.add_argument("--sdc", nargs="*", default=[], help="SDC files searched for a clock-path slew limit")
     parser.add_argument("--clock-slew", help="lines 'corner mode pin slew' over the clock tree")
     args = parser.parse_args()
@@ -281,9 +293,7 @@ def main():
     value = results.measure("tile_utilization_pct", f"<= {UTILIZATION_PCT:g}", lambda: utilization(args.tile_placed_def, cells))
     if value is not None:
         results.line("tile_utilization_pct", value, f"<= {UTILIZATION_PCT:g}", value <= UTILIZATION_PCT, "placed stage")
-    share = results.measure("tile_slvt_pct", f"<= {SLVT_SHARE_PCT:g}", lambda: slvt_share(args.tile_def, cells))
-    if share is not None:
-        results.line("tile_slvt_pct", share[0], f"<= {SLVT_SHARE_PCT:g}", share[0] <= SLVT_SHARE_PCT, share[1])
+    vt_targets(results, args.tile_def, cells, "tile")
     scan_targets(results, args.tile_def, args.tile_chains, cells, "tile")
 
     # Top
@@ -292,6 +302,11 @@ def main():
         scan_targets(results, args.top_def, args.top_chains, cells, "top", TILES * (tile_chains or 0))
     else:
         results.not_run("top_scan_chains", f"<= {CHAIN_FLOPS}", "no top DEF and chain list")
+
+    if args.top_def:
+        vt_targets(results, args.top_def, cells, "top")
+    else:
+        results.not_run("top_slvt_pct", f"<= {SLVT_SHARE_PCT:g}", "no top DEF")
 
     limit = f"<= {CHANNEL_UM:g}"
     if args.top_def:
@@ -318,14 +333,15 @@ def main():
             results.line(name, figures[key], limit, figures[key] <= bound)
 
     limit = f"<= {IR_DROP_PCT:g}"
-    for net in ("VDD", "VSS"):
-        name = f"ir_drop_combined_{net}_pct"
-        if args.ir_reports:
-            drop = results.measure(name, limit, lambda: combined_ir(*args.ir_reports, net))
-            if drop is not None:
-                results.line(name, drop[0], limit, drop[0] <= IR_DROP_PCT, drop[1])
-        else:
-            results.not_run(name, limit, "no sign-off report of each level")
+    for grade, tile_report, top_report in (args.ir_reports or [("", None, None)]):
+        for net in ("VDD", "VSS"):
+            name = f"ir_drop_combined_{grade}_{net}_pct" if grade else f"ir_drop_combined_{net}_pct"
+            if tile_report:
+                drop = results.measure(name, limit, lambda: combined_ir(tile_report, top_report, net))
+                if drop is not None:
+                    results.line(name, drop[0], limit, drop[0] <= IR_DROP_PCT, drop[1])
+            else:
+                results.not_run(name, limit, "no sign-off report of each level")
 
     # The slew target applies only where the SDC limits clock paths
     slew_limits = results.measure("clock_pin_slew", "SDC", lambda: clock_slew_limits(need(args.sdc, "no SDC given")))

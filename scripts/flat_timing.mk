@@ -58,28 +58,38 @@ flat-top-refresh:
 # Runs
 # ----------------------------------------------------------------------
 
-# flat_run MODE CORNER: one corner a session, as sign-off times them
+# flat_run GRADE MODE CORNER: one corner a session, as sign-off times
+# them, at the grade's period
 define flat_run
-.PHONY: flat-timing-$(1)-$(2)
-flat-timing-$(1)-$(2): PNR_THREADS = $(FLAT_THREADS)
-flat-timing-$(1)-$(2): $(filter $(FLAT_BUILD)/%,$(FLAT_TOP_SPEF))
-	@mkdir -p $(FLAT_BUILD)/$(1)_$(2)
-	@rm -f $(FLAT_BUILD)/$(1)_$(2)/flat_timing.rpt
-	@echo "flat: $(1) at $(2)"
-	@export FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+.PHONY: flat-timing-$(1)-$(2)-$(3)
+flat-timing-$(1)-$(2)-$(3): PNR_THREADS = $(FLAT_THREADS)
+flat-timing-$(1)-$(2)-$(3): $(filter $(FLAT_BUILD)/%,$(FLAT_TOP_SPEF))
+	@mkdir -p $(FLAT_BUILD)/$(1)/$(2)_$(3)
+	@rm -f $(FLAT_BUILD)/$(1)/$(2)_$(3)/flat_timing.rpt
+	@echo "flat: grade $(1), $(2) at $(3)"
+	@export FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLAT_MODE=$(2) FLAT_CORNER=$(3) CLK_PERIOD_PS=$(PERIOD_$(1)) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SOURCE="$(FLAT_TOP_SOURCE)" \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_VIEWS)/bpf_tile.v \
-	  FLAT_TILE_SPEFS="$$(or $$(FLAT_TILE_SPEFS),$$(foreach tile,0 1 2 3 4 5 6 7,$(FLAT_TILE_VIEWS)/bpf_tile_$(2).spef))" \
-	  FLAT_REPORT_DIR=$(FLAT_BUILD)/$(1)_$(2); \
-	  /usr/bin/time -f "%e s, %M kB" -o $(FLAT_BUILD)/$(1)_$(2)/time.txt \
-	  $$(call pnr_run,scripts/flat_timing.tcl,$(FLAT_BUILD)/$(1)_$(2)/flat_timing.log); status=$$$$?; \
-	  if [ -f $(FLAT_BUILD)/$(1)_$(2)/flat_timing.rpt ]; then cat $(FLAT_BUILD)/$(1)_$(2)/flat_timing.rpt; fi; \
-	  if [ $$$$status -ne 0 ]; then grep -h "Error" $(FLAT_BUILD)/$(1)_$(2)/flat_timing.log; fi; \
-	  cat $(FLAT_BUILD)/$(1)_$(2)/time.txt; exit $$$$status
+	  FLAT_TILE_SPEFS="$$(or $$(FLAT_TILE_SPEFS),$$(foreach tile,0 1 2 3 4 5 6 7,$(FLAT_TILE_VIEWS)/bpf_tile_$(3).spef))" \
+	  FLAT_REPORT_DIR=$(FLAT_BUILD)/$(1)/$(2)_$(3); \
+	  /usr/bin/time -f "%e s, %M kB" -o $(FLAT_BUILD)/$(1)/$(2)_$(3)/time.txt \
+	  $$(call pnr_run,scripts/flat_timing.tcl,$(FLAT_BUILD)/$(1)/$(2)_$(3)/flat_timing.log); status=$$$$?; \
+	  if [ -f $(FLAT_BUILD)/$(1)/$(2)_$(3)/flat_timing.rpt ]; then cat $(FLAT_BUILD)/$(1)/$(2)_$(3)/flat_timing.rpt; fi; \
+	  if [ $$$$status -ne 0 ]; then grep -h "Error" $(FLAT_BUILD)/$(1)/$(2)_$(3)/flat_timing.log; fi; \
+	  cat $(FLAT_BUILD)/$(1)/$(2)_$(3)/time.txt; exit $$$$status
 endef
 
-$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call flat_run,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call flat_run,$(grade),$(mode),$(corner))))))
 
-flat-timing: flat-timing-$(MODE)-$(CORNER)
+GRADE ?= $(LAYOUT_GRADE)
 
-flat-timing-all: flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff
+flat-timing: flat-timing-$(GRADE)-$(MODE)-$(CORNER)
+
+# Every grade, mode and corner; all run, and make fails after the last if
+# any failed.
+FLAT_RUNS := $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,flat-timing-$(grade)-$(mode)-$(corner))))
+
+flat-timing-all:
+	@failed=""; for run in $(FLAT_RUNS); do \
+	  $(MAKE) $$run || failed="$$failed $$run"; \
+	done; test -z "$$failed" || { echo "flat timing failed in:$$failed"; exit 1; }

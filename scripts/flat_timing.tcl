@@ -14,8 +14,10 @@ set report_dir   $::env(FLAT_REPORT_DIR)
 set top_sdc      constraints/bpf_array.sdc
 
 set tiles        8
-set tile_input   500
-set tile_output  700
+# The tile's port budgets as arrival times after the clock edge at its
+# registers, the same at both speed grades (constraints of the tile)
+set tile_in_arrival  470
+set tile_out_arrival 220
 
 if {$mode ni {func shift}} {
   error "flat_timing.tcl: unknown mode $mode"
@@ -40,7 +42,7 @@ file mkdir $report_dir
 # Files are named in full, because a glob would also read the kit's FAKE
 # flop views and, at FF, a later SIMPLE release beside the one in use.
 set corner_tag [string toupper $corner]
-foreach flavor {R L} {
+foreach flavor {R L SL} {
   foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
     set stem $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner_tag}_nldm_$release
     read_liberty [lindex [glob $stem.lib $stem.lib.gz] 0]
@@ -354,8 +356,8 @@ proc boundary_times {path launch capture} {
   return [list $out_used $spine $in_used]
 }
 
-set out_budget [expr {$period - $tile_output}]
-set in_budget  $tile_input
+set out_budget $tile_out_arrival
+set in_budget  $tile_in_arrival
 
 set table [open $report_dir/hops.rpt w]
 set layout "%-28s %-16s %8s %8s %8s %8s %8s  %s"

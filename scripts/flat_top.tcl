@@ -19,7 +19,7 @@ if {$estimate ni {placement global_routing}} {
 # The libraries set the units. Without them the estimates are written
 # in fF and ps under the SPEF's pF and ns header.
 set platform_dir $::env(FLOW_PLATFORM)
-foreach flavor {R L} {
+foreach flavor {R L SL} {
   foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
     set stem $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_SS_nldm_$release
     read_liberty [lindex [glob $stem.lib $stem.lib.gz] 0]

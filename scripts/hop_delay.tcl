@@ -3,8 +3,9 @@
 # ======================================================================
 #
 # A hop runs from one tile's out_ pin through its middle repeater to the
-# next tile's in_ pin. The tile's budgets leave 1,200 - 911 = 289 ps for
-# the hop's wire and the skew between the two tiles' clocks. For each hop
+# next tile's in_ pin. The tile's budgets, arrival times after the clock
+# edge at both speed grades, leave 470 - 220 = 250 ps for the hop's wire
+# and the skew between the two tiles' clocks. For each hop
 # this reads, at SS, the wire delay of both legs (arrival at the load pin
 # less arrival at the driver pin), the repeater's own delay, the slew at
 # the tile's input, and the clock arrival at both tiles' clock pins. The
@@ -30,7 +31,11 @@ if {[file exists $build_dir/$stage.spef] && $stage ne "5_1_grt"} {
   set wires "estimated from the global route"
 }
 
-set budget_ps 289.0
+# FLOW_HOP_BUDGET_PS may set another budget, to see the check fail.
+set budget_ps 250.0
+if {[info exists ::env(FLOW_HOP_BUDGET_PS)]} {
+  set budget_ps $::env(FLOW_HOP_BUDGET_PS)
+}
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -154,5 +159,13 @@ foreach layer {M2 M4 M6 - all} {
   puts $report [format "%-5s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $layer [llength $picked] \
     [expr {$wire_sum / [llength $picked]}] $wire_max $rep_max $spine_max $skew_max $slew_max $margin_min]
 }
+# Every hop must keep a margin of zero or more, and every repeater must
+# sit between one tile driver and one tile load. The last row read is
+# that of all hops.
+set passed [expr {[llength $rows] > 0 && $missing == 0 && $margin_min >= 0}]
+puts $report [format "%s: least margin %.1f ps against %.1f ps" [expr {$passed ? "PASS" : "FAIL"}] $margin_min $budget_ps]
 close $report
 puts "hop_delay: [llength $rows] hops, report $report_dir/hop_delay_$stage.rpt"
+if {!$passed} {
+  error "hop_delay: a hop misses its budget of $budget_ps ps, or a repeater is not between two tiles"
+}

@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets ir-estimate-array picture-pin-edge ir-maps tile-clock ir-estimate-floorplan spine-cuts hop-delay corner-slack
+.PHONY: scan-tile scan-array targets-tile targets targets-bad-input ir-estimate-array picture-pin-edge ir-maps tile-clock ir-estimate-floorplan spine-cuts hop-delay hop-delay-routed corner-slack
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -58,22 +58,41 @@ scan-array: tb/scan/scan_array_tb.sv tb/scan/scan_shift_driver.sv scripts/scan_s
 TARGETS_TILE_DEF  ?= $(firstword $(wildcard $(TILE_LAYOUT)/6_final.def) $(TILE_LAYOUT)/3_place.def)
 TARGETS_TOP_DEF   ?= $(firstword $(wildcard $(BUILD)/bpf_array/6_final.def $(BUILD)/bpf_array/3_place.def))
 TARGETS_TOP_CLOCK ?= $(wildcard $(BUILD)/bpf_array/reports/clock_figures.txt)
-TARGETS_IR        ?= $(wildcard $(BUILD)/signoff/bpf_tile/report.json $(BUILD)/signoff/bpf_array/report.json)
 TARGETS_SLEW      ?= $(wildcard $(BUILD)/bpf_array/reports/clock_slew.txt)
+
+# Drop of both levels at each grade's own workload power, from each
+# grade's sign-off runs. Sign-off mode names every grade, and fails on a
+# missing report; CI mode names the grades whose two reports exist.
+targets_ir = --ir-reports $(1) $(BUILD)/signoff/bpf_tile-$(1)/report.json $(BUILD)/signoff/bpf_array-$(1)/report.json
+TARGETS_IR_ALL   = $(foreach grade,$(GRADES),$(call targets_ir,$(grade)))
+TARGETS_IR_FOUND = $(foreach grade,$(GRADES),$(if $(and $(wildcard $(BUILD)/signoff/bpf_tile-$(grade)/report.json),\
+                     $(wildcard $(BUILD)/signoff/bpf_array-$(grade)/report.json)),$(call targets_ir,$(grade))))
 
 TARGETS_ARGS = --tile-placed-def $(TILE_LAYOUT)/3_place.def --tile-def $(TARGETS_TILE_DEF) \
                --tile-chains $(CHAINS) \
                --sdc constraints/bpf_tile.sdc constraints/bpf_array.sdc \
                $(if $(TARGETS_TOP_DEF),--top-def $(TARGETS_TOP_DEF) --top-chains $(BUILD)/bpf_array/scan_chains.txt) \
                $(if $(TARGETS_TOP_CLOCK),--clock-figures $(TARGETS_TOP_CLOCK)) \
-               $(if $(word 2,$(TARGETS_IR)),--ir-reports $(TARGETS_IR)) \
                $(if $(TARGETS_SLEW),--clock-slew $(TARGETS_SLEW))
 
 targets-tile:
-	python3 scripts/check_targets.py --ci $(TARGETS_ARGS)
+	python3 scripts/check_targets.py --ci $(TARGETS_ARGS) $(TARGETS_IR_FOUND)
 
 targets:
-	python3 scripts/check_targets.py $(TARGETS_ARGS)
+	python3 scripts/check_targets.py $(TARGETS_ARGS) $(TARGETS_IR_ALL)
+
+# The threshold check seen to fail: the tile's placed DEF with every RVT
+# cell made SLVT must fail tile_slvt_pct.
+TARGETS_BAD := $(BUILD)/scripts/targets_bad
+targets-bad-input: $(TILE_LAYOUT)/3_place.def
+	@mkdir -p $(TARGETS_BAD)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' $< > $(TARGETS_BAD)/all_slvt.def
+	@python3 scripts/check_targets.py --ci --tile-placed-def $< --tile-def $(TARGETS_BAD)/all_slvt.def \
+	  --tile-chains $(CHAINS) --sdc constraints/bpf_tile.sdc > $(TARGETS_BAD)/targets.txt; status=$$?; \
+	grep tile_slvt_pct $(TARGETS_BAD)/targets.txt; \
+	if [ $$status -ne 0 ] && grep -q '^tile_slvt_pct .* FAIL' $(TARGETS_BAD)/targets.txt; then \
+	  echo "targets-bad-input: the check failed on an all-SLVT tile, as it must"; \
+	else echo "targets-bad-input: the check did not fail on an all-SLVT tile"; exit 1; fi
 
 # ----------------------------------------------------------------------
 # Top grid drop estimate
@@ -86,7 +105,7 @@ targets:
 # comparison with sign-off's figure.
 IR_ESTIMATE_DEF ?= $(BUILD)/bpf_array/6_final.def
 IR_ESTIMATE_ARGS = --def $(IR_ESTIMATE_DEF) --sources signoff/bpf_array.power.toml \
-  --tile-report $(BUILD)/signoff/bpf_tile/report.json \
+  --tile-report $(BUILD)/signoff/bpf_tile-$(LAYOUT_GRADE)/report.json \
   $(if $(wildcard $(ARRAY_SIGNOFF)/report.json),--top-report $(ARRAY_SIGNOFF)/report.json) \
   --tile-lef $(BUILD)/bpf_tile/views/bpf_tile.lef
 
@@ -126,8 +145,10 @@ corner-slack: $(ARRAY_BUILD)/$(SLACK_STAGE).odb scripts/corner_slack.tcl
 	  $(call pnr_run,scripts/corner_slack.tcl,$(ARRAY_LOGS)/corner_slack.log) || { tail -20 $(ARRAY_LOGS)/corner_slack.log; exit 1; }
 	@cat $(ARRAY_BUILD)/reports/corner_slack_$(SLACK_STAGE).rpt
 
-# Each hop's wire and repeater delay at SS, by layer, against the 289 ps
-# that the tile's budgets leave for a hop's wire and the skew between tiles
+# Each hop's wire and repeater delay at SS, by layer, against the 250 ps
+# that the tile's budgets leave for a hop's wire and the skew between
+# tiles; it fails on a negative margin. hop-delay-routed reads the routed
+# top with its extracted wires.
 HOP_STAGE ?= 5_1_grt
 
 hop-delay: PNR_THREADS = $(ARRAY_THREADS)
@@ -135,6 +156,9 @@ hop-delay: $(ARRAY_BUILD)/$(HOP_STAGE).odb scripts/hop_delay.tcl
 	@export $(ARRAY_ENV) FLOW_HOP_STAGE=$(HOP_STAGE); \
 	  $(call pnr_run,scripts/hop_delay.tcl,$(ARRAY_LOGS)/hop_delay.log) || { tail -20 $(ARRAY_LOGS)/hop_delay.log; exit 1; }
 	@cat $(ARRAY_BUILD)/reports/hop_delay_$(HOP_STAGE).rpt
+
+hop-delay-routed:
+	$(MAKE) hop-delay HOP_STAGE=6_final
 
 # ----------------------------------------------------------------------
 # Clock arrival at the tiles
@@ -154,12 +178,12 @@ tile-clock: $(BUILD)/bpf_array/6_final.odb
 # Each rail's drop at every cell, and at each tile's one node in the top,
 # from each level's sign-off, drawn white at the level's share of 0.7 V
 # (0.3% in the tile, 2.1% in the top)
-doc/images/bpf_array_drop_%.png: $(BUILD)/signoff/bpf_array/report.json scripts/ir_map.py
-	python3 scripts/ir_map.py $(BUILD)/signoff/bpf_array/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
+doc/images/bpf_array_drop_%.png: $(BUILD)/signoff/bpf_array-$(LAYOUT_GRADE)/report.json scripts/ir_map.py
+	python3 scripts/ir_map.py $(BUILD)/signoff/bpf_array-$(LAYOUT_GRADE)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
 	  --supply $(if $(filter vdd,$*),0.7,0) --def $(BUILD)/bpf_array/6_final.def --scale-mv 14.7
 
-doc/images/bpf_tile_drop_%.png: $(BUILD)/signoff/bpf_tile/report.json scripts/ir_map.py
-	python3 scripts/ir_map.py $(BUILD)/signoff/bpf_tile/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
+doc/images/bpf_tile_drop_%.png: $(BUILD)/signoff/bpf_tile-$(LAYOUT_GRADE)/report.json scripts/ir_map.py
+	python3 scripts/ir_map.py $(BUILD)/signoff/bpf_tile-$(LAYOUT_GRADE)/ir/$(shell echo $* | tr a-z A-Z).voltage.csv $@ \
 	  --supply $(if $(filter vdd,$*),0.7,0) --def $(BUILD)/bpf_tile/6_final.def --scale-mv 2.1 --um-per-pixel 0.25
 
 ir-maps: $(foreach level,tile array,$(foreach rail,vdd vss,doc/images/bpf_$(level)_drop_$(rail).png))
