@@ -403,6 +403,56 @@ puts $summary [read $file]
 close $file
 
 # ----------------------------------------------------------------------
+# Classes of paths
+# ----------------------------------------------------------------------
+
+# The worst path of each class that the hops leave out: between the
+# registers of one tile copy (the worst copy), between the top's own
+# registers, and from the top's inputs or to its outputs.
+set top_cells {}
+dict for {name members} $groups {
+  if {![string match tile* $name]} { lappend top_cells {*}$members }
+}
+set classes {}
+for {set tile 0} {$tile < $tiles} {incr tile} {
+  set cells [dict get $groups tile$tile]
+  lappend classes [list "inside a tile" [list -from $cells -to $cells]]
+}
+lappend classes [list "top's own registers" [list -from $top_cells -to $top_cells]]
+lappend classes [list "top's inputs" [list -from [all_inputs]]]
+lappend classes [list "top's outputs" [list -to [all_outputs]]]
+
+set worst_class {}
+foreach class $classes {
+  lassign $class label selection
+  foreach {side check} {max setup min hold} {
+    lassign [worst_path -path_delay $side -group_path_count 1 {*}$selection] path
+    if {$path eq ""} { continue }
+    set key "$label/$check"
+    if {![dict exists $worst_class $key] || [dict get $path slack] < [dict get [dict get $worst_class $key] slack]} {
+      dict set worst_class $key $path
+    }
+  }
+}
+puts $summary "Worst path of each class, slack in ps"
+foreach label {"inside a tile" "top's own registers" "top's inputs" "top's outputs"} {
+  foreach check {setup hold} {
+    if {![dict exists $worst_class "$label/$check"]} {
+      puts $summary [format "%-22s %-5s %8s  none" $label $check -]
+      lappend failures "no $check path in the class $label"
+      continue
+    }
+    set path [dict get $worst_class "$label/$check"]
+    puts $summary [format "%-22s %-5s %8.1f  %s -> %s (%s)" $label $check [dict get $path slack] \
+      [dict get $path start] [dict get $path end] [dict get $path group]]
+    if {[dict get $path slack] < 0} {
+      lappend failures "class $label: $check slack [dict get $path slack] ps"
+    }
+  }
+}
+puts $summary ""
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
