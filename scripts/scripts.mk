@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-tile scan-array targets-tile targets targets-bad-input ir-estimate-array picture-pin-edge ir-maps tile-clock ir-estimate-floorplan spine-cuts hop-delay hop-delay-routed corner-slack
+.PHONY: scan-tile scan-array targets-tile targets targets-bad-input ir-estimate-array picture-pin-edge ir-maps tile-clock ir-estimate-floorplan spine-cuts hop-delay hop-delay-routed corner-slack tile-port-slack
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the tile
@@ -159,6 +159,26 @@ hop-delay: $(ARRAY_BUILD)/$(HOP_STAGE).odb scripts/hop_delay.tcl
 
 hop-delay-routed:
 	$(MAKE) hop-delay HOP_STAGE=6_final
+
+# ----------------------------------------------------------------------
+# Tile's port slacks at each grade
+# ----------------------------------------------------------------------
+
+# Worst setup of each class of the routed tile's paths (registers, in_,
+# cfg_, rst_n, out_) at each grade's period; fails on a negative slack.
+define tile_port_slack
+.PHONY: tile-port-slack-$(1)
+tile-port-slack-$(1): $(TILE_LAYOUT)/6_final.odb scripts/tile_port_slack.tcl
+	@mkdir -p $(TILE_LAYOUT)/reports
+	@export $(TILE_ENV) CLK_PERIOD_PS=$(PERIOD_$(1)) FLOW_PORT_STAGE=6_final \
+	  FLOW_PORT_REPORT=$(TILE_LAYOUT)/reports/port_slack_$(1).rpt; \
+	  $$(call pnr_run,scripts/tile_port_slack.tcl,$(TILE_LOGS)/port_slack_$(1).log); status=$$$$?; \
+	  cat $(TILE_LAYOUT)/reports/port_slack_$(1).rpt 2>/dev/null || tail -5 $(TILE_LOGS)/port_slack_$(1).log; exit $$$$status
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call tile_port_slack,$(grade))))
+
+tile-port-slack: $(foreach grade,$(GRADES),tile-port-slack-$(grade))
 
 # ----------------------------------------------------------------------
 # Clock arrival at the tiles
