@@ -14,6 +14,16 @@ SYNTH_LIBS    := $(foreach vt,$(SYNTH_VT),\
                    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
                    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
 
+# The layout's repair may swap cells to SLVT, so the equivalence checker
+# reads every flavour's cells.
+EQUIV_VT   := R L SL
+EQUIV_LIBS := $(foreach vt,$(EQUIV_VT),\
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+
 RTL_FILES ?= rtl/bpf_pkg.sv $(filter-out rtl/bpf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: synth-tile synth-array synth-trial equiv-tile FORCE
@@ -75,10 +85,10 @@ EQCHECK_BUDGET  ?= 3600
 equiv-tile: $(EQUIV_NETLIST) $(BUILD)/bpf_tile/1_synth.v
 	rm -rf $(EQCHECK_TILE)
 	mkdir -p $(EQCHECK_TILE)/in
-	gatesyn ref --top bpf_tile $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	gatesyn ref --top bpf_tile $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQCHECK_TILE)/in/ref.found -o $(EQCHECK_TILE)/in/ref.v $(RTL_FILES) 2> $(EQCHECK_TILE)/ref.log
 	tclsh tools/eqcheck/drop_ports.tcl $(EQUIV_NETLIST) $(EQCHECK_TILE)/in/net.v scan_out
 	cp -r $(BUILD)/bpf_tile/stages $(EQCHECK_TILE)/in/stages
-	tclsh tools/eqcheck/write_job.tcl $(EQCHECK_TILE) bpf_tile clk $(SYNTH_THREADS) $(EQCHECK_BUDGET) $(SYNTH_LIBS)
+	tclsh tools/eqcheck/write_job.tcl $(EQCHECK_TILE) bpf_tile clk $(SYNTH_THREADS) $(EQCHECK_BUDGET) $(EQUIV_LIBS)
 	cd $$(realpath $(EQCHECK_TILE)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.log; exit $$status
