@@ -64,6 +64,12 @@ set_design_rules -same_polarity -no_loops
 
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
 
+# An SDC line that fails is only a warning here, so a missing clock period
+# (CLK_PERIOD_PS) would leave the design untimed: stop instead.
+if {[llength [all_clocks]] == 0} {
+  error "synth.tcl: constraints/$top.sdc created no clock; is CLK_PERIOD_PS set?"
+}
+
 # After the tree the port budgets count from the registers' mean clock
 # arrival (at_mean_arrival), so the estimated tree must not shift them.
 set_clock_latency 0 [all_clocks]
