@@ -293,3 +293,52 @@ below.
      - ``make hop-delay`` in runs spine-cut-1, spine-trial-1 to -3 and
        top-area-1; setup of every hop at SS in the top's sign-off and in
        flat timing (run top-area-1)
+   * - 31
+     - A second speed grade signed off by running the 833 ps layout again
+       at 941 ps can inherit the fast grade's settings: the bench and its
+       workload power at 833 ps, an output delay written for 833 ps, the
+       top counting the fast grade's tile run, and one set of rows in the
+       sign-off record for two different runs.
+     - high
+     - Each grade is a variant of one sign-off configuration a level: its
+       own run name and build folder, design description (the bench at the
+       grade's period), settings file and record rows; the SDC takes the
+       period from the mode's variables, and the top of a grade reads the
+       tile's run of the same grade.
+     - both grades signed off and recorded at both levels (run
+       grade-signoff-1), and again in one release run (release-1.3)
+   * - 32
+     - The flat worst path at 941 ps (+48.7 ps, inside tile 1's ALU) fell
+       in no budget: the plan gave targets for the tile's ports and the
+       hops, and none for the paths inside a tile or between the top's own
+       registers, so a plan could meet every port budget and still miss
+       833 ps flat by 59 ps.
+     - high
+     - Each class of ``clk`` path has its slack on release 1.2 and a target
+       at 833 ps (specification, section 7.3), the flat worst path first;
+       flat timing reports the worst path of each class.
+     - flat timing at both grades, both modes, SS and FF, each class's
+       worst path recorded (``make flat-timing-all``, run grade-signoff-1)
+   * - 33
+     - Port windows written as delays count the setup uncertainty twice
+       across a hop: once at the output of one tile, once at the input of
+       the next. Held as delays, release 1.2's 700 ps output delay left the
+       ``out_`` path 103 ps at 833 ps.
+     - medium
+     - The tile's budgets are arrival times after the clock edge (``out_``
+       220 ps, inputs 470 ps, 250 ps for the hop), the same at both grades;
+       the output delay is T - 30 - 220, which gives the uncertainty back,
+       so that a hop spends it once, at the input.
+     - the derivation (specification, section 7.2); the tile's port
+       slacks at both grades (``make tile-port-slack``, the tile's sign-off
+       at both grades, run grade-signoff-1)
+   * - 34
+     - The tile's identity check against release 1.0's hashes fails by
+       design once the tile is rebuilt at 833 ps, so a release that kept it
+       could not pass, and one that dropped it silently would lose the
+       means of building releases 1.0 to 1.2.
+     - medium
+     - The check is retired from make and from the hand-off; releases 1.0
+       to 1.2 are built by ``make release`` on their own commits (README).
+     - ``make release`` on a clean checkout of the release commit (run
+       release-1.3)

@@ -17,7 +17,9 @@ the interface specification (Packet-Filter Stage Array: Interface), section 5.
 2 Clocks and resets
 ===================
 
-``clk`` (1.0625 GHz) and ``pclk`` (100 MHz) come from unrelated sources, and
+``clk`` (1.2 GHz at the ``g1200`` grade, 1.0625 GHz at ``g1062``; both
+grades are the one layout, signed off at each period, specification,
+section 7.1) and ``pclk`` (100 MHz) come from unrelated sources, and
 no timing between them is needed outside the block. Both resets are active
 low and asynchronous to their clocks. Each is synchronized inside the block,
 so the integration needs no reset synchronizer of its own, but both clocks
@@ -56,16 +58,17 @@ so a host that may meet one reads ``RESET_SEEN`` after each batch of counter
 reads and discards the batch when it is set.
 
 The block's clock figures on the routed top at SS are given in the table
-below (run top-area-1, release 1.1's beside it). The tiles count with the
-insertion delay of their timing views.
+below (runs top-grade-1 and grade-signoff-1, release 1.2's beside them).
+They do not depend on the grade. The tiles count with the insertion delay
+of their timing views.
 
 =================================== =================== ===================
-Figure                              Release 1.2         Release 1.1
+Figure                              Release 1.3         Release 1.2
 =================================== =================== ===================
-``clk`` insertion, latest sink      615.5 ps            608.2 ps
-``clk`` skew over all sinks         124.3 ps            125.3 ps
-``clk`` arrival at the tiles        391.6 to 417.2 ps   384.0 to 407.0 ps
-Spread between tiles                25.6 ps             23.0 ps
+``clk`` insertion, latest sink      587.3 ps            615.5 ps
+``clk`` skew over all sinks         107.5 ps            124.3 ps
+``clk`` arrival at the tiles        383.4 to 409.4 ps   391.6 to 417.2 ps
+Spread between tiles                26.0 ps             25.6 ps
 =================================== =================== ===================
 
 The APB ports are timed with 5.0 ns of input and output delay against
@@ -157,38 +160,33 @@ Tile   Orientation  x (um)         y (um)
 
 Sign-off measures power on the bench's workload, a sustained run of a
 program that uses every stage on random headers, one each ``clk`` cycle, at
-TT with the activity of every pin (100% annotated) and extracted wires.
-Glitch power is not counted. The figures of each level are given in the
-table below, from runs tile-pin-band-1 and top-area-1 (release 1.1's top,
-run release-1.1, read 295.15 mW and 1.815% and 1.824% of drop). The top's
-figure holds its eight tiles at the tile's own 35.74 mW each.
+TT with the activity of every pin (100% annotated) and extracted wires, at
+each grade's own period. Glitch power is not counted. The top's figure holds
+its eight tiles at the power of the tile's run of the same grade. The
+figures of each level and grade are given in the table below (run
+grade-signoff-1; release 1.2 at 941 ps read 35.74 mW and 295.21 mW).
 
-============================ ================== ==================
-Figure                       Tile               Top (whole block)
-============================ ================== ==================
-Workload power               35.74 mW           295.21 mW
-Internal                     20.26 mW           4.40 mW
-Switching                    15.48 mW           4.85 mW
-Leakage                      0.011 mW           0.009 mW
-Clock network                4.46 mW            1.30 mW
-Tiles                        \-                 285.95 mW
-Workload length              3,782 ns           7,046 ns
-Drop limit (share of 0.7 V)  0.3%               2.1%
-Worst VDD drop               0.238% (1.67 mV),  1.777% (12.4 mV),
-                             cell hop_out826    tile 3's node
-Worst VSS drop               0.242% (1.69 mV),  1.743% (12.2 mV),
-                             cell hop_out212    tile 6's node
-============================ ================== ==================
+============================ ================== ================== ================== ==================
+Figure                       Tile, ``g1200``    Top, ``g1200``     Tile, ``g1062``    Top, ``g1062``
+============================ ================== ================== ================== ==================
+Workload power               40.52 mW           333.9 mW           35.87 mW           296.0 mW
+Drop limit (share of 0.7 V)  0.3%               2.1%               0.3%               2.1%
+Worst VDD drop               0.264% (1.84 mV),  2.014% (14.1 mV),  0.233% (1.63 mV),  1.783% (12.5 mV),
+                             cell hop_out1252   tile 3's node      cell hop_out1252
+Worst VSS drop               0.269% (1.88 mV),  1.976% (13.8 mV),  0.238% (1.67 mV),  1.749% (12.2 mV),
+                             cell hop_out212    tile 6's node      cell hop_out212
+============================ ================== ================== ================== ==================
 
-The internal, switching, leakage and clock rows of the top count its own
-cells only. The drop limit of 3% per rail holds at 1.25 times the
-workload's power, so each level's drop is judged at the workload's power
-against its share of 3% / 1.25 = 2.4%. The two levels together come to
-1.25 x (0.238 + 1.777) = 2.52% on VDD and 1.25 x (0.242 + 1.743) = 2.48% on
-VSS (``make targets``, run top-area-1).
+The drop limit of 3% per rail holds at 1.25 times the workload's power, so
+each level's drop is judged at the workload's power against its share of
+3% / 1.25 = 2.4%. The two levels together come to 1.25 x (0.264 + 2.014) =
+2.85% on VDD and 1.25 x (0.269 + 1.976) = 2.81% on VSS at ``g1200``, and
+1.25 x (0.233 + 1.783) = 2.52% and 1.25 x (0.238 + 1.749) = 2.48% at ``g1062`` (``make targets``, run grade-signoff-1). The
+``g1200`` grade leaves 0.15% of the 3% on VDD: the grid was not changed,
+since no share is exceeded.
 
 The maps below show each rail's drop at every cell, from sign-off's
-voltage files (``make ir-maps``): the tile's VDD and VSS first, white at
+voltage files at the ``g1200`` grade (``make ir-maps``): the tile's VDD and VSS first, white at
 2.1 mV, then the top's VDD and VSS, white at 14.7 mV, with each tile's one
 node as a square. Sign-off draws a tile's current at one node on its centre
 line.
@@ -210,14 +208,21 @@ line.
 
 Each level has one SDC (``constraints/bpf_tile.sdc``,
 ``constraints/bpf_array.sdc``), which selects its mode from the environment
-variable ``SIGNOFF_MODE``: ``func`` holds ``scan_en`` low, ``shift`` runs
-both clocks at 10 ns for scan, and without it the layout flow's own mode
-applies. Sign-off times both modes at SS, TT and FF with 5% derates.
+variable ``SIGNOFF_MODE`` and takes the ``clk`` period in ps from
+``CLK_PERIOD_PS`` (833 for ``g1200``, 941 for ``g1062``), and stops if that
+is unset: ``func`` holds ``scan_en`` low, ``shift`` runs both clocks at
+10 ns for scan, and without a mode the layout flow's own mode applies.
+Sign-off times both modes at SS, TT and FF with 5% derates, at each grade.
+The tile's port delays follow the grade: its inputs are timed with 470 ps
+of input delay at both grades, and its ``out_`` ports with T - 250 ps of
+output delay (583 ps at ``g1200``, 691 ps at ``g1062``), so that the data
+leave a tile 220 ps after its clock at either grade.
 
 ``make handoff`` gathers every view of both levels into
 ``build/handoff/bpf_tile`` and ``build/handoff/bpf_array``, as given in the
-table below, with one SDC copy for each mode that sets ``SIGNOFF_MODE``
-first. Each Liberty corner of either level is written in a session of its
+table below: one layout, so the GDS, LEF, netlist, Liberty and SPEF are
+written once, and one SDC copy for each grade and mode, which sets
+``SIGNOFF_MODE`` and ``CLK_PERIOD_PS`` first. Each Liberty corner of either level is written in a session of its
 own, in the functional mode and from the SDC without its input driver. The
 top's timing models leave out the path exceptions that name ``-through`` or
 ``-to`` points (the maximum delays between ``clk`` and ``pclk``), so they
@@ -234,7 +239,8 @@ LEF abstract        ``bpf_tile.lef``, pins on M3 and M5,  ``bpf_array.lef``
 Liberty             ``bpf_tile_{ss,tt,ff}.lib``           ``bpf_array_{ss,tt,ff}.lib``
 Netlist             ``bpf_tile.v``                        ``bpf_array.v``
 SPEF                ``bpf_tile_{ss,tt,ff}.spef``          ``bpf_array_{ss,tt,ff}.spef``
-SDC                 ``bpf_tile_{func,shift}.sdc``         ``bpf_array_{func,shift}.sdc``
+SDC                 ``bpf_tile_{g1200,g1062}_``           ``bpf_array_{g1200,g1062}_``
+                    ``{func,shift}.sdc``                  ``{func,shift}.sdc``
 Pin order           ``bpf_tile.pins``                     \-
 Scan chains         ``bpf_tile_scan_chains.txt``          ``bpf_array_scan_chains.txt``
 Bump feed points    \-                                    ``bpf_array.power.toml``
@@ -243,14 +249,15 @@ Bump feed points    \-                                    ``bpf_array.power.toml
 8 Status
 ========
 
-Both levels are signed off. Release 1.2 is commit 8aaf696: the tile of
-release 1.0 (run tile-pin-band-1, rebuilt and checked against its hashes)
-and the top rebuilt on a die of 737.154 x 179.28 um (run top-area-1), with
-the RTL of release 1.1, in which a ``COUNT_LO`` read that meets the fall of
-``rst_n`` returns the count (section 4). On it, ``make release`` from a
-fresh clone passed both sign-offs under the release bars and every own
-check, and built the views of section 7 (run release-1.2). Release 1.1 is
-commit 3c1708d (run release-1.1) and release 1.0 commit a6fd8e9 (run
-release-1.0); each is built by ``make release`` on its own checkout. DRC is
-judged on sign-off's samples of windows, given in those records. Crosstalk
-is not analysed.
+Both levels are signed off at both grades on one layout (run
+grade-signoff-1): the tile rebuilt at 833 ps with the outline, floorplan
+and pins of release 1.2 (its LEF pins and the top's are the same as release
+1.2's), and the top on release 1.2's die of 737.154 x 179.28 um, with the
+RTL of release 1.1 (section 4). ``make release`` on a checkout of the
+release commit rebuilds both levels, signs them off at both grades under
+the release bars, runs every own check and builds the views of section 7.
+Release 1.2 is commit 8aaf696 (run release-1.2), release 1.1 commit 3c1708d
+(run release-1.1) and release 1.0 commit a6fd8e9 (run release-1.0); each is
+built by ``make release`` on its own checkout, at 941 ps only. DRC is
+judged on sign-off's samples of windows, given in the run records.
+Crosstalk is not analysed.

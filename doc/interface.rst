@@ -242,12 +242,16 @@ load at the same edge is lost.
 =============
 
 The ports of ``bpf_array`` are given in the table below. Ingress and egress
-are timed against ``clk`` and APB against ``pclk``.
+are timed against ``clk`` and APB against ``pclk``. The two speed grades
+are one layout and differ only in the period of ``clk``: the ports, their
+pins, the ingress's 425 ps and the egress's 375 ps, and the latency in
+cycles are the same at both, and the same as in release 1.2.
 
 =========================== ====== =======================================================
 Port                        Dir    Function
 =========================== ====== =======================================================
-``clk``                     in     main clock, 1.0625 GHz
+``clk``                     in     main clock, 1.2 GHz (grade ``g1200``) or 1.0625 GHz
+                                   (grade ``g1062``)
 ``rst_n``                   in     main reset, active low, asynchronous to ``clk``
 ``in_valid``                in     a packet is presented
 ``in_length[15:0]``         in     packet length in bytes, copied into R1

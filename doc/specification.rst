@@ -415,11 +415,11 @@ output 103 ps.
 ----------------
 
 Each class of ``clk`` path, its slack on release 1.2's layout at 941 ps
-(run release-1.2 and its flat timing, and a timing run of release 1.2's
-routed tile in the layout tool with its own SDC), the same delays at
-833 ps, and the target at 833 ps. The flat worst path comes first. A class
-named as an arrival or a delay is counted from the mean clock arrival of
-its level's registers.
+(run release-1.2 and its flat timing; the tile's input classes from ``make
+tile-port-slack`` on release 1.2's routed tile, run grade-budget-1), the
+same delays at 833 ps, and the target at 833 ps. The flat worst path comes
+first. A class named as an arrival or a delay is counted from the mean
+clock arrival of its level's registers.
 
 ============================== ======================= ========== ===============================
 Class                          Release 1.2 at 941 ps   Same at    Target at 833 ps
@@ -432,10 +432,9 @@ inside the tile, register to   +48.7 ps (same path)    -59.3 ps   >= 0 in the ti
 register                                                          with 4 ps of flow margin
 tile ``out_``                  arrival 170 ps (+41.0   170 ps     arrival <= 220 ps
                                against 700 ps)
-tile ``in_``                   291 ps from the pin     291 ps     <= 333 ps
-                               (+120 against 500 ps)
-tile ``cfg_``                  326 ps from the pin     326 ps     <= 333 ps
-tile ``rst_n``                 295 ps from the pin     295 ps     <= 333 ps
+tile ``in_``                   290 ps from the pin     290 ps     <= 333 ps
+tile ``cfg_``                  325 ps from the pin     325 ps     <= 333 ps
+tile ``rst_n``                 293 ps from the pin     293 ps     <= 333 ps
 hop wire and skew              206.2 ps (197.2 pin to  206.2 ps   <= 250 ps (``make hop-delay``)
                                pin, 9.0 skew)
 hop, flat                      +257.6 ps               +149.6 ps  >= 0 flat
@@ -454,9 +453,19 @@ clk and pclk crossings         +531.8 ps against       +423.8 ps  >= 0 against 8
                                                        833 ps
 ============================== ======================= ========== ===============================
 
-The configuration and reset wires reach tile 4 late (518 and 465 ps after
-the edge at 941 ps) but end on short paths inside it; flat timing, not
-the tile's budget, judges them.
+The configuration and reset wires reached tile 4 late in release 1.2 (518
+and 465 ps after the edge at 941 ps) but ended on short paths inside it;
+flat timing, not the tile's budget, judges them.
+
+Release 1.3 at 833 ps (runs tile-grade-1 and grade-signoff-1): flat worst
++33.2 ps, an ingress input; inside a tile +44.4 ps flat and +51.2 ps in the
+tile's sign-off; ``out_`` arrival 170.5 ps (+49.5 ps); from the pin, ``in_``
+262 ps, ``cfg_`` 283 ps and ``rst_n`` 276 ps (``make tile-port-slack``);
+hop wire and skew at most 190.0 ps; flat hops at least +192.7 ps between
+tiles, +313.5 ps from the row crossing, +418.8 ps from ingress and +184.1
+ps into egress; configuration into the tiles at least +122.5 ps and reset
++233.6 ps; the top's own registers +88.7 ps flat; crossings +434.5 ps
+against 833 ps.
 
 7.4 Crossings
 -------------
@@ -470,10 +479,12 @@ it at each grade.
 ------------------
 
 Synthesis maps to RVT and LVT cells, and the clock trees are LVT in the tile
-and RVT at the top. The layout's timing repair may swap a cell on a failing
-path to SLVT, and takes SLVT nowhere else; no level is mapped to SLVT as a
+and RVT at the top. The layout's repair is offered SLVT beside them: timing
+repair swaps cells on failing paths, and design repair may buffer long or
+heavily loaded wires with SLVT buffers; no level is mapped to SLVT as a
 whole. SLVT stays at most 25% of each level's cells, counted by ``make
-targets`` (fillers and decaps apart).
+targets`` (fillers and decaps apart): 5.3% of the tile's and 5.0% of the
+top's in release 1.3 (runs tile-grade-1 and top-grade-1).
 
 7.6 Hops
 --------
@@ -486,18 +497,19 @@ M2 against 2.3 kohm on M4; a lower spine puts more hops on M2. ``make
 hop-delay`` gives each hop's delay at SS from the tile's ``out_`` pin to the
 next tile's ``in_`` pin, through its middle repeater, by the layer that
 holds most of its length, and the skew between the two tiles' clock pins.
-The margin is 250 ps less both. On the routed top of release 1.2, with
-extracted wires (run top-area-1), the figures against release 1.2's budget
-of 289 ps are given in the table below; each trial at global route is in
-runs spine-cut-1 and spine-trial-1 to -3.
+The margin is 250 ps less both. On the routed top of release 1.3, with
+extracted wires (``make hop-delay-routed``, run grade-signoff-1), the
+figures are given in the table below; release 1.2's routed top kept at
+least 83.1 ps of its 289 ps budget (run top-area-1), and each of its trials
+at global route is in runs spine-cut-1 and spine-trial-1 to -3.
 
 ====== ====== =========== =========== =========== ======== ==========
 Layer  Hops   Wire mean   Wire max    Pin to pin  Skew     Margin
               ps          ps          max ps      max ps   min ps
 ====== ====== =========== =========== =========== ======== ==========
-M2     2,113  77.6        131.6       197.2       9.0      83.1
-M4     2,081  76.7        129.4       196.3       9.0      92.8
-M6     1,332  75.3        130.7       196.3       9.0      84.4
+M2     2,218  71.6        119.4       184.4       5.6      63.6
+M4     2,112  70.6        118.5       181.6       5.6      72.4
+M6     1,196  69.7        110.9       174.4       5.6      73.6
 ====== ====== =========== =========== =========== ======== ==========
 
 Each ``out_`` pin drives a whole hop with no repeater at the top, so the

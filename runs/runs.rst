@@ -12,7 +12,9 @@ Packet-Filter Stage Array: Runs
 Each run that decided something is given in the table below, with its
 record. Slack is at SS with 5% derates and 30 ps setup uncertainty; before
 the clock tree it is with ideal clocks. A dash marks a figure that the stage
-does not give yet.
+does not give yet. Up to release 1.2 every run is at 941 ps; from run
+grade-budget-1 on, a sign-off row names its level and grade (``g1200`` at
+833 ps, ``g1062`` at 941 ps), and other rows are at 833 ps.
 
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
 Run                Commit   Stage        WNS ps    TNS ps   Hold ps Overflow  DRC    Area um2     Record
@@ -48,4 +50,11 @@ spine-trial-3      7341e6e  global route +40.8     0        +20.0   0         \-
 top-area-1         1dee4d6  sign-off     +59.9     0        +16.8   0         0      3,673.9      top_area_1.rst
 release-1.2 tile   8aaf696  release      +41.0     0        +7.7    0         0      5,276.9      release_1_2.rst
 release-1.2 top    8aaf696  release      +59.9     0        +16.8   0         0      3,673.9      release_1_2.rst
+grade-budget-1     b07cf47  timing       -59.3     \-       \-      \-        \-     \-           grade_budget_1.rst
+tile-grade-1       9ae0e8d  routing      +26.4     0        +6.4    0         0      5,339        grade_trial_1.rst
+top-grade-1        9ae0e8d  routing      +38.4     0        \-      0         0      \-           grade_trial_1.rst
+grade-signoff-1    69b2e6b  tile g1200   +49.5     0        +6.1    0         0      5,304.0      grade_signoff_1.rst
+grade-signoff-1    69b2e6b  tile g1062   +49.5     0        +6.1    0         0      5,304.0      grade_signoff_1.rst
+grade-signoff-1    69b2e6b  top g1200    +34.7     0        +16.3   0         0      3,539.5      grade_signoff_1.rst
+grade-signoff-1    69b2e6b  top g1062    +142.7    0        +16.3   0         0      3,539.5      grade_signoff_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
