@@ -235,8 +235,9 @@ below.
        each GDS are kept in the repository, and make checks the rebuilt base
        against them before the ECO. The tile of 1.1 is checked the same way.
      - ``make identity-base`` (runs eco-1 and release-1.1), seen to fail on a
-       changed DEF, a moved shape and a missing view; from release 1.2 the
-       tile alone (``make identity-tile``), since the top is rebuilt
+       changed DEF, a moved shape and a missing view; in release 1.2 the
+       tile alone (``make identity-tile``), since the top is rebuilt.
+       Retired in release 1.3, whose tile is rebuilt (row 34)
    * - 26
      - The patched RTL and bench would be synthesized and simulated in place,
        over the base's synthesis netlist, whose content is hashed into the
