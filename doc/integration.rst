@@ -253,9 +253,10 @@ Both levels are signed off at both grades on one layout (run
 grade-signoff-1): the tile rebuilt at 833 ps with the outline, floorplan
 and pins of release 1.2 (its LEF pins and the top's are the same as release
 1.2's), and the top on release 1.2's die of 737.154 x 179.28 um, with the
-RTL of release 1.1 (section 4). ``make release`` on a checkout of the
-release commit rebuilds both levels, signs them off at both grades under
-the release bars, runs every own check and builds the views of section 7.
+RTL of release 1.1 (section 4). Release 1.3 is commit d41a6bd: on it,
+``make release`` from a fresh clone rebuilt both levels, signed them off
+at both grades under the release bars, ran every own check and built the
+views of section 7 (run release-1.3).
 Release 1.2 is commit 8aaf696 (run release-1.2), release 1.1 commit 3c1708d
 (run release-1.1) and release 1.0 commit a6fd8e9 (run release-1.0); each is
 built by ``make release`` on its own checkout, at 941 ps only. DRC is

@@ -57,4 +57,8 @@ grade-signoff-1    69b2e6b  tile g1200   +49.5     0        +6.1    0         0 
 grade-signoff-1    69b2e6b  tile g1062   +49.5     0        +6.1    0         0      5,304.0      grade_signoff_1.rst
 grade-signoff-1    69b2e6b  top g1200    +34.7     0        +16.3   0         0      3,539.5      grade_signoff_1.rst
 grade-signoff-1    69b2e6b  top g1062    +142.7    0        +16.3   0         0      3,539.5      grade_signoff_1.rst
+release-1.3        d41a6bd  tile g1200   +49.5     0        +6.1    0         0      5,304.0      release_1_3.rst
+release-1.3        d41a6bd  tile g1062   +49.5     0        +6.1    0         0      5,304.0      release_1_3.rst
+release-1.3        d41a6bd  top g1200    +34.7     0        +16.3   0         0      3,539.5      release_1_3.rst
+release-1.3        d41a6bd  top g1062    +142.7    0        +16.3   0         0      3,539.5      release_1_3.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
