@@ -65,8 +65,6 @@
       "+test=random +seed=1 +period_ns=0.941",
       "+test=random +seed=2 +pclk_ps=10370 +period_ns=0.941",
       "+test=program +period_ns=0.941",
-      "+test=program +pclk_ps=10370 +period_ns=0.941",
-      "+test=program +pclk_ps=9730 +period_ns=0.941",
       "+test=compare +period_ns=0.941",
       "+test=registers +period_ns=0.941",
       "+test=counters +period_ns=0.941",

@@ -107,25 +107,31 @@ design descriptions (section 4).
 4 After the release
 ===================
 
-The array bench gained two runs of ``test=program``, at APB periods of
-10.37 and 9.73 ns, in both grades' design descriptions (commit dcb5eb3).
-On the release's database:
+The ``g1200`` grade's program run now runs with the APB at 9.73 ns
+(``+test=program +pclk_ps=9730``) in its design description, as the better
+test for mutant 28; the bench itself is locked. A first try added two
+program runs (commit dcb5eb3) and failed sign-off's design check in
+continuous integration, which allows twelve runs (``bench/runs: 14 runs
+(at most 12)``); the change of the existing run replaced it. The ``g1062``
+grade's description is the release's. On the release's database:
 
 .. code-block:: text
 
-   signoff run signoff/bpf_array.toml -D grade=g1200 --only mutants -j 10     6 min 1 s
+   signoff run signoff/bpf_array.toml -D grade=g1200 --only design,bench,coverage,mutants -j 14    7 min 3 s
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
    PASS  mutants      2 of 2 items passed
    all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
    control 95 % (at least 70), 19 of 20 caught (survivor 103)
    28,all,caught,"test=program,pclk_ps=9730,period_ns=0.833","rtl/packet_access_stage.sv:44: bit 30 of ..."
+    5,all,caught,"test=program,pclk_ps=9730,period_ns=0.833","rtl/alu_execute.sv:60: ..."
+   13,all,caught,"test=program,pclk_ps=9730,period_ns=0.833","rtl/register_writeback.sv:15: ..."
 
-   signoff run signoff/bpf_array.toml -D grade=g1062 --only bench,coverage -j 14
-   PASS  bench        18 of 18 items passed
-   PASS  coverage     3 of 3 items passed
-
-The draw is the same (mutant 28 is the same change), and the new run at
-9.73 ns catches it. No whole sign-off was run on dcb5eb3; its bench,
-coverage and mutant checks at ``g1200`` run in continuous integration.
+The draw is the same (mutant 28 is the same change), and the two mutants
+that the program run caught in the release are still caught by it. No
+whole sign-off was run on this commit; its bench, coverage and mutant
+checks at ``g1200`` run in continuous integration.
 
 Another DRC draw: ``signoff run signoff/bpf_tile.toml -D grade=g1200
 --only drc --seed 2 -j 4`` on the release's tile drew another 36 of its 108
