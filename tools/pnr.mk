@@ -11,6 +11,12 @@ PNR_THREADS ?= 8
 PNR_CTS_OPTIONS := -max_slew 50 -max_skew 30
 export PNR_CTS_OPTIONS
 
+# Crosstalk terms that every step's timing reads
+export FLOW_TIMING_TERMS := tools/timing_terms.tcl
+
+# Coupled extraction and coupling reports for the crosstalk analysis
+export FLOW_XTALK_PROCS := tools/xtalk.tcl
+
 # pnr_run SCRIPT LOG
 pnr_run = laypnr -threads $(PNR_THREADS) -no_init -log $(2) -exit $(1) > /dev/null
 
