@@ -64,7 +64,7 @@
       "+test=workload +period_ns=0.833",
       "+test=random +seed=1 +period_ns=0.833",
       "+test=random +seed=2 +pclk_ps=10370 +period_ns=0.833",
-      "+test=program +pclk_ps=9730 +period_ns=0.833",
+      "+test=program +period_ns=0.833",
       "+test=compare +period_ns=0.833",
       "+test=registers +period_ns=0.833",
       "+test=counters +period_ns=0.833",

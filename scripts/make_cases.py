@@ -9,8 +9,10 @@ import os
 SCRIPT = "scripts/make_cases.py"
 
 TILE_STAGES = 3
-STAGES = 24
+TILES = 8
+STAGES = TILES * TILE_STAGES
 REGS = 10
+ALL_ONES = (1 << 64) - 1
 
 # ----------------------------------------------------------------------
 # Instruction encoding
@@ -429,9 +431,34 @@ def tile_reset():
 
 R0, R1, R2, R3, R4, R5, R6, R9 = 0, 1, 2, 3, 4, 5, 6, 9
 
+# One bit of the base for each of tiles 1 to 7 in the single-packet case
+UPPER_BITS = [30, 31, 29, 28, 27, 26, 25]
+
 
 def array_program(words):
     return words + [0] * (STAGES - len(words))
+
+
+# ALU64 sign-extends the immediate and the 32-bit class zero-extends it, so
+# one move reaches any value below 2**32 and any value from -2**31 up.
+def move_value(register, value):
+    if value < 1 << 31:
+        return alu_imm(CLASS_ALU64, MOV, register, value)
+    if value < 1 << 32:
+        return alu_imm(CLASS_ALU, MOV, register, value)
+    assert value >= ALL_ONES + 1 - (1 << 31)
+    return alu_imm(CLASS_ALU64, MOV, register, value & 0xffff_ffff)
+
+
+# The last ALU stage of tile t - 1 sets the base, and the access stage of
+# tile t stores four bytes through it. Tile 0 cannot take part, because at
+# ingress every register is zero but R1, which holds the length.
+def base_stores(words, bases):
+    for tile, (register, value, off) in enumerate(bases, 1):
+        stage = tile * TILE_STAGES
+        words[stage - 1] = move_value(register, value)
+        words[stage] = store_imm(4, register, off, 0x5aa5_0000 | tile << 8 | tile)
+    return words
 
 
 def counting_words():
@@ -474,8 +501,12 @@ def array_workload():
 
 
 def array_counting():
-    case = CaseFile("array_counting.hex", "verdict taken from window byte 0")
-    case.program(counting_words())
+    case = CaseFile("array_counting.hex", "verdict taken from window byte 0", [
+        "Tile t also stores window bytes 4t to 4t + 3 through a base of -32 in",
+        "R(t + 1), which has every bit from 5 up set. A base that lost any of",
+        "them would put the store outside the window."])
+    bases = [(tile + 1, -32 & ALL_ONES, 32 + 4 * tile) for tile in range(1, TILES)]
+    case.program(base_stores(counting_words(), bases))
     return case
 
 
@@ -516,8 +547,16 @@ def array_swap():
 
 
 def array_single():
-    case = CaseFile("array_single.hex", "pass verdict for one packet, then idle")
-    case.program(array_program([0, alu_imm(CLASS_ALU64, MOV, R0, 2)]))
+    case = CaseFile("array_single.hex", "pass verdict for one packet, then idle", [
+        "Tile t stores through a base of 4t plus one bit from 25 to 31, which",
+        "must leave the window unchanged. Without that bit the store would",
+        "write window bytes 4t to 4t + 3. The base registers run from R6 in",
+        "tile 1 to R2 in tile 7, and the verdict is set last, because R0 is",
+        "the base of tile 5."])
+    bases = [((tile + 5) % REGS, (1 << bit) + 4 * tile, 0) for tile, bit in enumerate(UPPER_BITS, 1)]
+    words = base_stores([0] * STAGES, bases)
+    words[STAGES - 1] = alu_imm(CLASS_ALU64, MOV, R0, 2)
+    case.program(words)
     return case
 
 
