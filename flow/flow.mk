@@ -13,7 +13,7 @@ TILE_PINS    := flow/tile/bpf_tile.pins
 TILE_ENV := FLOW_CONFIG=$(TILE_CONFIG) FLOW_BUILD=$(TILE_BUILD) FLOW_NETLIST=$(TILE_NETLIST) \
             FLOW_SDC=$(TILE_SDC) FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7
 
-TILE_COMMON := flow/common/setup.tcl $(TILE_CONFIG) $(TILE_SDC)
+TILE_COMMON := flow/common/setup.tcl tools/timing_terms.tcl $(TILE_CONFIG) $(TILE_SDC)
 
 .PHONY: pin-order-tile floorplan-tile place-tile ir-tile ci-tile check-floorplan-tile FORCE
 .PHONY: cts-tile route-tile views-tile
@@ -34,7 +34,7 @@ $(TILE_BUILD)/$(1).stamp: $(2) $(3) FORCE
 
 $(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).stamp
 	@echo "tile: $(1)"
-	@export $(TILE_ENV); $$(call pnr_run,$(2),$(TILE_LOGS)/$(1).log) || { tail -20 $(TILE_LOGS)/$(1).log; exit 1; }
+	@export $(TILE_ENV) FLOW_STAGE=$(1); $$(call pnr_run,$(2),$(TILE_LOGS)/$(1).log) || { tail -20 $(TILE_LOGS)/$(1).log; exit 1; }
 endef
 
 $(eval $(call tile_stage,2_1_floorplan,flow/tile/floorplan.tcl,$(TILE_COMMON) $(TILE_NETLIST) $(TILE_PINS)))
@@ -44,7 +44,7 @@ $(eval $(call tile_stage,3_1_global_place,flow/tile/global_place.tcl,$(TILE_COMM
 $(eval $(call tile_stage,3_2_scan_stitch,flow/tile/scan_stitch.tcl,$(TILE_COMMON) $(TILE_BUILD)/3_1_global_place.odb))
 $(eval $(call tile_stage,3_place,flow/tile/place.tcl,$(TILE_COMMON) flow/common/path_report.tcl $(TILE_BUILD)/3_2_scan_stitch.odb))
 
-TILE_LATE := $(TILE_COMMON) tools/pnr.mk flow/common/corners.tcl flow/common/parasitics.tcl flow/common/path_report.tcl \
+TILE_LATE := $(TILE_COMMON) tools/pnr.mk flow/common/corners.tcl flow/common/parasitics.tcl flow/common/path_report.tcl flow/common/glitch_nets.tcl \
              flow/tile/backend.tcl
 
 $(eval $(call tile_stage,4_cts,flow/tile/cts.tcl,$(TILE_LATE) $(TILE_BUILD)/3_place.odb))

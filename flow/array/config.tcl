@@ -11,6 +11,15 @@ set tile_master       bpf_tile
 set site_name         asap7sc7p5t
 set vt_flavors        {R L SL}
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
+
+# The RVT delay cells pad hold at about half the area of buffers. They
+# are weak, so they stay out of synthesis and setup repair takes none.
+set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Layout steps that time crosstalk from the neighbours' windows: none.
+# With them at global route, or at the repair on extracted wires, the top
+# closed worse with crosstalk than without them (runs xtalk-trial-1 to -3).
+set crosstalk_stages  {}
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set min_signal_layer  M2

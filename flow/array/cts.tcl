@@ -46,7 +46,7 @@ puts "port buffers inserted: $port_buffers"
 # tree builder delays the top's registers to match it. It ignores that of
 # the stand-in view, and then balances the tile pins with the registers.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -apply_ndr full
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree
@@ -84,7 +84,7 @@ save_stage 4_1_cts_tree
 # Repair
 # ----------------------------------------------------------------------
 
-repair_design
+repair_design_without_slvt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

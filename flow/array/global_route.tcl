@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/array/corners.tcl
+source flow/common/glitch_nets.tcl
 
 # Port budgets count from the mean arrival of the built tree
 open_array_stage 4_cts 1
@@ -16,16 +17,20 @@ set dbu   [$tech getDbUnitsPerMicron]
 # Route and repair
 # ----------------------------------------------------------------------
 
+# Clock nets, resets, scan_en, clock gate enables and configuration
+# strobes at twice the spacing, new repair buffers' nets included
+space_glitch_nets glitch_spacing 2
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_1_grt.congestion
 
 estimate_parasitics -global_routing
-repair_design
+repair_design_without_slvt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement
 global_connect
+space_glitch_nets glitch_spacing 2
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt.congestion
 check_placement -verbose
 save_stage 5_1_grt

@@ -211,7 +211,7 @@ save_stage 3_2_scan_stitch
 # Repair and legalization
 # ----------------------------------------------------------------------
 
-repair_design
+repair_design_without_slvt
 detailed_placement
 improve_placement
 global_connect

@@ -27,10 +27,35 @@ proc read_kit {} {
 }
 
 proc setup_timing {} {
-  global platform_dir dont_use_cells
+  global platform_dir dont_use_cells hold_delay_cells
   read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+  if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in $::crosstalk_stages} {
+    timing_terms 1
+  }
+}
+
+# Design repair for slew, load and wire length without SLVT cells, which
+# timing repair then takes only where a path needs one
+proc repair_design_without_slvt {} {
+  global dont_use_cells hold_delay_cells
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_design
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+}
+
+# Crosstalk terms of the timer, from the tool recipe
+proc timing_terms {on} {
+  set ::flow_crosstalk_terms $on
+  source $::env(FLOW_TIMING_TERMS)
 }
 
 proc setup_routing {} {
@@ -52,6 +77,9 @@ proc open_stage {name} {
 
 proc save_stage {name} {
   global build_dir
+  if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in $::crosstalk_stages} {
+    timing_terms off
+  }
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
 }

@@ -48,7 +48,7 @@ if {[info exists ::env(PNR_CTS_OPTIONS)]} {
   set tree_options $::env(PNR_CTS_OPTIONS)
 }
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$tree_options
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr full {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the built tree

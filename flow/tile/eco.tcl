@@ -6,6 +6,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/parasitics.tcl
 source flow/tile/backend.tcl
+source flow/common/glitch_nets.tcl
 open_stage_corners 5_route {slow typical fast} 1
 
 set report $report_dir/5_2_eco.rpt
@@ -37,6 +38,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+space_glitch_nets glitch_spacing 2
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 
