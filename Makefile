@@ -31,6 +31,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/array/array.mk
 -include scripts/scripts.mk
 -include scripts/flat_timing.mk
+-include scripts/xtalk.mk
 -include signoff/signoff.mk
 
 clean:

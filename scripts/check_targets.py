@@ -272,7 +272,7 @@ class Results:
 def main():
     parser = argparse.ArgumentParser(description="Check the targets that sign-off does not measure.")
     parser.add_argument("--ci", action="store_true", help="skip targets whose inputs do not exist yet")
-    parser.add_argument("--tile-placed-def", required=True)
+    parser.add_argument("--tile-layout-def", required=True, help="the routed tile, or the placed one before routing")
     parser.add_argument("--tile-def", required=True, help="the latest tile DEF")
     parser.add_argument("--tile-chains", required=True)
     parser.add_argument("--top-def", help="placed or final top DEF")
@@ -290,9 +290,10 @@ def main():
     cells = lef_cells()
 
     # Tile
-    value = results.measure("tile_utilization_pct", f"<= {UTILIZATION_PCT:g}", lambda: utilization(args.tile_placed_def, cells))
+    value = results.measure("tile_utilization_pct", f"<= {UTILIZATION_PCT:g}", lambda: utilization(args.tile_layout_def, cells))
     if value is not None:
-        results.line("tile_utilization_pct", value, f"<= {UTILIZATION_PCT:g}", value <= UTILIZATION_PCT, "placed stage")
+        stage = "routed" if "6_final" in args.tile_layout_def else "placed"
+        results.line("tile_utilization_pct", value, f"<= {UTILIZATION_PCT:g}", value <= UTILIZATION_PCT, f"{stage} tile")
     vt_targets(results, args.tile_def, cells, "tile")
     scan_targets(results, args.tile_def, args.tile_chains, cells, "tile")
 

@@ -59,9 +59,24 @@ link_design bpf_array
 # Parasitics
 # ----------------------------------------------------------------------
 
-read_spef $top_spef
-for {set tile 0} {$tile < $tiles} {incr tile} {
-  read_spef -path "g_tile\\\[$tile\\\].u_tile" [lindex $tile_spefs $tile]
+# For the crosstalk analysis (FLAT_TERMS set) the files must hold their
+# couplings, which are kept for the reports.
+set terms [expr {[info exists ::env(FLAT_TERMS)] ? $::env(FLAT_TERMS) : ""}]
+if {$terms ne ""} {
+  source $::env(FLOW_XTALK_PROCS)
+  read_coupled $top_spef
+  for {set tile 0} {$tile < $tiles} {incr tile} {
+    read_coupled [lindex $tile_spefs $tile] -path "g_tile\\\[$tile\\\].u_tile"
+  }
+  lassign [coupling_sums] wire_ff coupled_ff unnamed_ff
+  if {$coupled_ff <= 0.0} {
+    error "flat_timing.tcl: the SPEF files hold no coupling capacitance"
+  }
+} else {
+  read_spef $top_spef
+  for {set tile 0} {$tile < $tiles} {incr tile} {
+    read_spef -path "g_tile\\\[$tile\\\].u_tile" [lindex $tile_spefs $tile]
+  }
 }
 
 # A driver without parasitics fails the run unless its net has no load,
@@ -167,6 +182,14 @@ rename flat_all_registers all_registers
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
 
+# Crosstalk terms on (1) or off (0), clock reconvergence credit on equal
+# transitions in both readings
+if {$terms ne ""} {
+  set ::sta_crpr_mode same_transition
+  set ::flow_crosstalk_terms $terms
+  source $::env(FLOW_TIMING_TERMS)
+}
+
 # ----------------------------------------------------------------------
 # Report parsing
 # ----------------------------------------------------------------------
@@ -230,6 +253,10 @@ proc worst_path {args} {
 set summary [open $report_dir/flat_timing.rpt w]
 puts $summary [format "mode %s, corner %s, clk period %.0f ps" $mode $corner_tag $period]
 puts $summary "top parasitics: $top_source"
+if {$terms ne ""} {
+  puts $summary [format "crosstalk terms %s; couplings %.1f fF of %.1f fF of wire, %.1f fF to nets outside the design" \
+    [expr {$terms ? "on" : "off"}] $coupled_ff $wire_ff $unnamed_ff]
+}
 puts $summary "cells: [llength [get_cells -hier *]]"
 puts $summary "drivers without parasitics and without load: [llength $unloaded] ([join $unloaded {, }])"
 puts $summary "drivers without parasitics: [llength $missing]"

@@ -68,7 +68,7 @@ TARGETS_IR_ALL   = $(foreach grade,$(GRADES),$(call targets_ir,$(grade)))
 TARGETS_IR_FOUND = $(foreach grade,$(GRADES),$(if $(and $(wildcard $(BUILD)/signoff/bpf_tile-$(grade)/report.json),\
                      $(wildcard $(BUILD)/signoff/bpf_array-$(grade)/report.json)),$(call targets_ir,$(grade))))
 
-TARGETS_ARGS = --tile-placed-def $(TILE_LAYOUT)/3_place.def --tile-def $(TARGETS_TILE_DEF) \
+TARGETS_ARGS = --tile-layout-def $(firstword $(wildcard $(TILE_LAYOUT)/6_final.def) $(TILE_LAYOUT)/3_place.def) --tile-def $(TARGETS_TILE_DEF) \
                --tile-chains $(CHAINS) \
                --sdc constraints/bpf_tile.sdc constraints/bpf_array.sdc \
                $(if $(TARGETS_TOP_DEF),--top-def $(TARGETS_TOP_DEF) --top-chains $(BUILD)/bpf_array/scan_chains.txt) \
@@ -87,7 +87,7 @@ TARGETS_BAD := $(BUILD)/scripts/targets_bad
 targets-bad-input: $(TILE_LAYOUT)/3_place.def
 	@mkdir -p $(TARGETS_BAD)
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' $< > $(TARGETS_BAD)/all_slvt.def
-	@python3 scripts/check_targets.py --ci --tile-placed-def $< --tile-def $(TARGETS_BAD)/all_slvt.def \
+	@python3 scripts/check_targets.py --ci --tile-layout-def $< --tile-def $(TARGETS_BAD)/all_slvt.def \
 	  --tile-chains $(CHAINS) --sdc constraints/bpf_tile.sdc > $(TARGETS_BAD)/targets.txt; status=$$?; \
 	grep tile_slvt_pct $(TARGETS_BAD)/targets.txt; \
 	if [ $$status -ne 0 ] && grep -q '^tile_slvt_pct .* FAIL' $(TARGETS_BAD)/targets.txt; then \

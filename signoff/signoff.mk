@@ -48,7 +48,7 @@ ci-early: place-tile synth-array
 # grade. The project's own checks follow the sign-off runs, whose reports
 # the target check reads.
 SIGNOFF_STEPS := signoff-tile signoff-array xcheck scan-tile scan-array flat-timing-all \
-                 tile-clock hop-delay-routed tile-port-slack targets
+                 tile-clock hop-delay-routed tile-port-slack xtalk glitch clock-rules targets
 
 # Every step runs, and make fails after the last if any step failed.
 signoff:
