@@ -222,10 +222,15 @@ HANDOFF_SDC := $(foreach level,bpf_tile bpf_array,$(foreach grade,$(GRADES),$(fo
 HANDOFF_TILE := $(BUILD)/bpf_tile/6_final.gds $(filter-out %.sdc,$(TILE_VIEW_FILES)) $(BUILD)/bpf_tile/scan_chains.txt
 HANDOFF_TOP  := $(ARRAY_BUILD)/6_final.gds $(ARRAY_VIEW_FILES) $(ARRAY_BUILD)/scan_chains.txt signoff/bpf_array.power.toml
 
-handoff: $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_SDC)
+# Parasitics with their couplings kept by pairs, for crosstalk analysis
+HANDOFF_COUPLED := $(BUILD)/xtalk/bpf_tile.spef $(BUILD)/xtalk/bpf_array.spef
+
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_COUPLED)
 	@mkdir -p $(HANDOFF)/bpf_tile $(HANDOFF)/bpf_array
 	cp $(HANDOFF_TILE) $(HANDOFF)/bpf_tile/
 	cp $(HANDOFF_TOP) $(HANDOFF)/bpf_array/
+	cp $(BUILD)/xtalk/bpf_tile.spef $(HANDOFF)/bpf_tile/bpf_tile_coupled.spef
+	cp $(BUILD)/xtalk/bpf_array.spef $(HANDOFF)/bpf_array/bpf_array_coupled.spef
 	mv $(HANDOFF)/bpf_tile/6_final.gds $(HANDOFF)/bpf_tile/bpf_tile.gds
 	mv $(HANDOFF)/bpf_array/6_final.gds $(HANDOFF)/bpf_array/bpf_array.gds
 	mv $(HANDOFF)/bpf_tile/scan_chains.txt $(HANDOFF)/bpf_tile/bpf_tile_scan_chains.txt

@@ -12,18 +12,29 @@ set site_name         asap7sc7p5t
 set vt_flavors        {R L SL}
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 
-# The RVT delay cells pad hold at about half the area of buffers. They
-# are weak, so they stay out of synthesis and setup repair takes none.
-set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
-# Layout steps that time crosstalk from the neighbours' windows: none.
-# With them at global route, or at the repair on extracted wires, the top
-# closed worse with crosstalk than without them (runs xtalk-trial-1 to -3).
-set crosstalk_stages  {}
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set min_signal_layer  M2
 set max_signal_layer  M7
+
+# ----------------------------------------------------------------------
+# Crosstalk and hold
+# ----------------------------------------------------------------------
+
+# No layout step times crosstalk. With it at global route, or at the
+# repair on extracted wires, the top closed worse with crosstalk than
+# without it (runs xtalk-trial-2 and -3).
+set crosstalk_stages  {}
+
+# Clock, reset, scan_en, clock gate enable and configuration strobe nets
+# at this many times the layers' own spacing, against glitches
+# (specification, section 7.10). Three times took more from the hops'
+# crosstalk at the top than it gave the screen (run xtalk-trial-6).
+set glitch_spacing    2
+
+# The RVT delay cells pad hold at about half the area of buffers. They
+# are weak, so they stay out of synthesis and setup repair takes none.
+set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -38,10 +49,14 @@ set max_signal_layer  M7
 # edge) come on top. The floorplan then moves the height by pairs of rows
 # to the nearest at which the bump mesh lies whole in the core, with the
 # worst cut at most spine_track_max of the free tracks: global route took
-# 78% without overflow (run spine-trial-2).
+# 78% without overflow (run spine-trial-2). The hops' crosstalk grows with
+# the crowding of the spine, so the cut is held to 58% of the free tracks,
+# which gives the next height with the mesh whole, 11.88 um above the 70%
+# one; the hops lost 201 ps to crosstalk there against 271 ps at 51.30 um
+# (runs xtalk-trial-4 and -5).
 set spine_worst_cut   2218
 set spine_free_tracks {25.93 20.83 15.63}
-set spine_track_use   0.70
+set spine_track_use   0.58
 set spine_track_max   0.75
 set spine_strip       1.14
 # A channel carries no cells, since the tiles' halo cuts its rows, and no

@@ -41,7 +41,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-space_glitch_nets glitch_spacing 2
+space_glitch_nets glitch_spacing $glitch_spacing
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 

@@ -19,7 +19,7 @@ set dbu   [$tech getDbUnitsPerMicron]
 
 # Clock nets, resets, scan_en, clock gate enables and configuration
 # strobes at twice the spacing, new repair buffers' nets included
-space_glitch_nets glitch_spacing 2
+space_glitch_nets glitch_spacing $glitch_spacing
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_1_grt.congestion
 
 estimate_parasitics -global_routing
@@ -30,7 +30,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_connect
-space_glitch_nets glitch_spacing 2
+space_glitch_nets glitch_spacing $glitch_spacing
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt.congestion
 check_placement -verbose
 save_stage 5_1_grt

@@ -11,18 +11,29 @@ set site_name         asap7sc7p5t
 set vt_flavors        {R L SL}
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
 
-# The RVT delay cells pad hold at about half the area of buffers. They
-# are weak, so they stay out of synthesis and setup repair takes none.
-set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
-# Layout steps that time crosstalk from the neighbours' windows, so that
-# repair closes the tile with it: all of them
-set crosstalk_stages  {2_1_floorplan 2_2_scan_swap 2_floorplan 3_1_global_place 3_2_scan_stitch 3_place
-                       4_cts 5_1_global_route 5_route 5_2_eco 6_final}
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set min_signal_layer  M2
 set max_signal_layer  M6
+
+# ----------------------------------------------------------------------
+# Crosstalk and hold
+# ----------------------------------------------------------------------
+
+# Every layout step times crosstalk from the neighbours' windows, so that
+# repair closes the tile with it
+set crosstalk_stages  {2_1_floorplan 2_2_scan_swap 2_floorplan 3_1_global_place 3_2_scan_stitch 3_place
+                       4_cts 5_1_global_route 5_route 5_2_eco 6_final}
+
+# Clock, reset, scan_en, clock gate enable and configuration strobe nets
+# at this many times the layers' own spacing, against glitches
+# (specification, section 7.10). Three times took more from the hops'
+# crosstalk at the top than it gave the screen (run xtalk-trial-6).
+set glitch_spacing    2
+
+# The RVT delay cells pad hold at about half the area of buffers. They
+# are weak, so they stay out of synthesis and setup repair takes none.
+set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------
 # Floorplan

@@ -38,7 +38,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-space_glitch_nets glitch_spacing 2
+space_glitch_nets glitch_spacing $glitch_spacing
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 

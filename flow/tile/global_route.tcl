@@ -14,7 +14,7 @@ open_stage_corners 4_cts {slow typical fast} 1
 
 # Clock nets, resets, scan_en, clock gate enables and configuration
 # strobes at twice the spacing, new repair buffers' nets included
-space_glitch_nets glitch_spacing 2
+space_glitch_nets glitch_spacing $glitch_spacing
 global_route -congestion_report_file $report_dir/5_1_global_route.congestion -verbose
 estimate_parasitics -global_routing
 
@@ -36,7 +36,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-space_glitch_nets glitch_spacing 2
+space_glitch_nets glitch_spacing $glitch_spacing
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route.congestion
 
 # ASAP7's LEF has no antenna rules and the kit has no diode cell, so this
