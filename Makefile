@@ -32,6 +32,7 @@ include $(sort $(wildcard tools/*.mk))
 -include scripts/scripts.mk
 -include scripts/flat_timing.mk
 -include scripts/xtalk.mk
+-include scripts/xtalk_bound.mk
 -include signoff/signoff.mk
 
 clean:

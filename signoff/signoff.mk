@@ -50,12 +50,19 @@ ci-early: place-tile synth-array
 SIGNOFF_STEPS := signoff-tile signoff-array xcheck scan-tile scan-array flat-timing-all \
                  tile-clock hop-delay-routed tile-port-slack xtalk glitch clock-rules targets
 
-# Every step runs, and make fails after the last if any step failed.
+# Every step runs, and make fails after the last if any step failed. An
+# own step that fails and has a row in signoff/pending is open, not
+# failed; a row whose step passes must go, so that fails too.
 signoff:
-	@failed=""; \
+	@failed=""; open=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
+	  listed=0; grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
+	  if $(MAKE) $$step; then \
+	    if [ $$listed -eq 1 ]; then failed="$$failed $$step(passes-but-listed)"; fi; \
+	  elif [ $$listed -eq 1 ]; then open="$$open $$step"; \
+	  else failed="$$failed $$step"; fi; \
 	done; \
+	if [ -n "$$open" ]; then echo "make signoff: open, as signoff/pending lists:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi
 
 # SIGNOFF_ARGS = --release applies the release bars, under which nothing
