@@ -15,9 +15,11 @@ set port_buffer_cell  BUFx2_ASAP7_75t_R
 # LVT buffers keep the insertion delay near 200 ps at SS against 300 with
 # RVT. The 5% derates act on every ps of it that two registers do not
 # share, and the out_ ports had no window left between hold and setup
-# with the RVT tree.
+# with the RVT tree. Below the root the buffers stop at BUFx8, since
+# BUFx12f leaves beside the hop output buffers took the VDD drop at g1200
+# over the tile's 0.3% share.
 set cts_root_buffer   BUFx12f_ASAP7_75t_L
-set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------
 # Timing repair
