@@ -49,14 +49,14 @@ set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # edge) come on top. The floorplan then moves the height by pairs of rows
 # to the nearest at which the bump mesh lies whole in the core, with the
 # worst cut at most spine_track_max of the free tracks: global route took
-# 78% without overflow (run spine-trial-2). The hops' crosstalk grows with
-# the crowding of the spine, so the cut is held to 58% of the free tracks,
-# which gives the next height with the mesh whole, 11.88 um above the 70%
-# one; the hops lost 201 ps to crosstalk there against 271 ps at 51.30 um
-# (runs xtalk-trial-4 and -5).
+# 78% without overflow (run spine-trial-2). At 58%, the next height with
+# the mesh whole (63.18 um), the hops lost 201 ps to crosstalk against 271
+# ps here, but the bump rows moved away from the die's long edges and the
+# top's VDD drop rose to 2.80% against its 2.1% share (runs xtalk-trial-5
+# and -7), so the cut stays at 70%.
 set spine_worst_cut   2218
 set spine_free_tracks {25.93 20.83 15.63}
-set spine_track_use   0.58
+set spine_track_use   0.70
 set spine_track_max   0.75
 set spine_strip       1.14
 # A channel carries no cells, since the tiles' halo cuts its rows, and no
