@@ -343,3 +343,60 @@ below.
        to 1.2 are built by ``make release`` on their own commits (README).
      - ``make release`` on a clean checkout of the release commit (run
        release-1.3)
+   * - 35
+     - The crosstalk delta cannot be read from the layout tool's whole
+       model: its fitted terms (the factor on late data, stacked inputs,
+       floors, weights by arc) move paths by as much as crosstalk itself,
+       and its readings with and without crosstalk also differ in clock
+       reconvergence handling.
+     - high
+     - Two readings in one session that differ only in the crosstalk
+       terms, with the fitted terms off and reconvergence credit on equal
+       transitions in both; an independent bound in the open timer on
+       sign-off's extraction, with couplings counted twice for setup and
+       not at all for hold (specification, section 7.7).
+     - both readings of every class at both levels and flat, and the
+       bound on the tile and on the worst hops (run xtalk-budget-1)
+   * - 36
+     - The flow's parasitics carry no couplings: its final extraction is
+       made for timing and grounds every coupling, so an analysis that
+       read them would find nothing to move.
+     - high
+     - The analysis extracts both levels with their couplings kept by
+       pairs, and fails on parasitics without couplings.
+     - ``make xtalk`` failing on the flow's own SPEF files, and failing
+       once on a real miss at a shorter period (run xtalk-signoff-1)
+   * - 37
+     - The spine's free tracks are not there to spend: at 70.5% of them
+       against a ceiling of 75%, spacing or moving the hop wires has about
+       140 tracks to work with.
+     - medium
+     - The track budget is derived from the die goal and the drop budget:
+       the next height with the bump mesh whole (63.18 um, 746 more free
+       tracks at the worst cut) is within the die goal, but moves the
+       bumps from the long edges and takes the top's drop over its share,
+       so the spine stays (specification, section 7.8).
+     - the worst cut's use and the hops' crosstalk in each trial (runs
+       xtalk-trial-4 and -5), and the top's drop at 63.18 um (run
+       xtalk-trial-7)
+   * - 38
+     - Larger drivers or more hold cells in the tile would break its fixed
+       outline unseen, because ``make targets`` read utilization on the
+       placed tile, before the clock tree, hold cells and repair.
+     - high
+     - ``make targets`` reads the routed tile; the tile's area budget is
+       derived before anything is added (specification, section 7.9).
+     - ``make targets`` on each trial's routed tile (runs xtalk-trial-1
+       and -4)
+   * - 39
+     - Crosstalk repair under the whole model shifts every margin: it
+       buffers and sizes across the design, which moves cell count,
+       density, congestion and the supply drop, and hold repair under it
+       pays any margin set for crosstalk twice.
+     - medium
+     - Repair under crosstalk runs with the fitted terms off; each trial
+       that adds cells reads its hold and repair cells, utilization and
+       overflow, and the release's layout the ``g1200`` drop of both
+       levels; at the top it was tried at global route and on extracted
+       wires and left out, since both read worse.
+     - runs xtalk-trial-1 to -5, and the drop in the release's sign-off

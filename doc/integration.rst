@@ -103,7 +103,7 @@ edges, under each tile's south pins. Each tile has its chain and
 configuration pins on its north edge, facing the spine, on M3 and M5 in the
 order of ``flow/tile/bpf_tile.pins``, and its scan pins on its south edge.
 The die's pins are given in the table below (pin centres, from the routed
-top of run top-area-1).
+top of run top-area-1; release 1.4's are the same).
 
 ================================ ======= ======== ====== =====================
 Pins                             Count   Edge     Layers Centres (um)
@@ -203,6 +203,41 @@ line.
 .. image:: images/bpf_array_drop_vss.png
    :alt: top VSS drop map
 
+6.2 Crosstalk
+-------------
+
+Crosstalk is analysed by ``make xtalk`` with the layout tool's timer,
+whose crosstalk terms move late edges at SS and early edges at FF by each
+net's couplings and the timing windows of its switching neighbours, with
+the tool's fitted terms off (specification, section 7.7). It covers setup
+and hold of every class of path at both grades and in both modes, on each
+level alone with the neighbours taken from its routed database, and flat
+with both levels' coupled parasitics, where the timer estimates the
+neighbours. ``make glitch`` screens the clock, reset, ``scan_en``, clock
+gate enable and configuration strobe nets by the share of their
+capacitance that couples to switching nets, against 0.234 of it, the
+smallest noise margin at SS over the supply (specification, section 7.10).
+
+The analysis does not cover the following, and an integrator's own
+crosstalk sign-off should:
+
+- the clock trees' arrival, which the timer's crosstalk terms leave
+  unchanged; with couplings counted twice in the open timer, the tile's
+  mean insertion at SS moved by 13.8 ps on release 1.3;
+- coupling between the top's wires over the tiles and the tiles' own metal,
+  which neither extraction sees; bounded on release 1.3 at 27.3 fF on any
+  net and 18.3 ps at a hop leg's driver, and at -1.9 ps of the worst hop's
+  250 ps with every coupling also doubled (run xtalk-budget-1);
+- the load that the top's wires put on the tiles' nets beneath them;
+- noise propagated through gates, and glitches on nets outside the screened
+  classes.
+
+The tile's timing views and SPEF are written without crosstalk, as
+sign-off reads them. ``make handoff`` adds each level's parasitics with
+their couplings kept by pairs (``bpf_tile_coupled.spef``,
+``bpf_array_coupled.spef``, couplings under 0.1 fF grounded), which a
+crosstalk analysis of the whole chip needs.
+
 7 Views and constraints
 =======================
 
@@ -239,6 +274,7 @@ LEF abstract        ``bpf_tile.lef``, pins on M3 and M5,  ``bpf_array.lef``
 Liberty             ``bpf_tile_{ss,tt,ff}.lib``           ``bpf_array_{ss,tt,ff}.lib``
 Netlist             ``bpf_tile.v``                        ``bpf_array.v``
 SPEF                ``bpf_tile_{ss,tt,ff}.spef``          ``bpf_array_{ss,tt,ff}.spef``
+SPEF with couplings ``bpf_tile_coupled.spef``             ``bpf_array_coupled.spef``
 SDC                 ``bpf_tile_{g1200,g1062}_``           ``bpf_array_{g1200,g1062}_``
                     ``{func,shift}.sdc``                  ``{func,shift}.sdc``
 Pin order           ``bpf_tile.pins``                     \-
@@ -261,4 +297,10 @@ Release 1.2 is commit 8aaf696 (run release-1.2), release 1.1 commit 3c1708d
 (run release-1.1) and release 1.0 commit a6fd8e9 (run release-1.0); each is
 built by ``make release`` on its own checkout, at 941 ps only. DRC is
 judged on sign-off's samples of windows, given in the run records.
-Crosstalk is not analysed.
+
+Release 1.4 is in preparation on main: both levels rebuilt with the tile
+closed under crosstalk, signed off at both grades (run xtalk-signoff-1),
+with the top and flat open under crosstalk and some glitch-screened nets
+over their threshold (section 6.2 and ``signoff/pending``). Its ``make
+release`` run has not been made. The views of section 7 then also carry
+each level's SPEF with couplings.

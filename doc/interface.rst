@@ -245,7 +245,10 @@ The ports of ``bpf_array`` are given in the table below. Ingress and egress
 are timed against ``clk`` and APB against ``pclk``. The two speed grades
 are one layout and differ only in the period of ``clk``: the ports, their
 pins, the ingress's 425 ps and the egress's 375 ps, and the latency in
-cycles are the same at both, and the same as in release 1.2.
+cycles are the same at both, and the same as in release 1.2. Release 1.4
+changes no port, pin or port budget of either level; its crosstalk
+analysis shows no change at the ports beyond timing (integration notes,
+section 6.2).
 
 =========================== ====== =======================================================
 Port                        Dir    Function

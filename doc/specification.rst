@@ -239,11 +239,13 @@ strap gap of the core's edge, as long as the worst cut stays within 75% of
 the free tracks: 51.30 um, at 72.5% by the measured cut. At the top's global
 route the worst cut holds 2,182 wires, 70.5% of its free tracks, and no
 gcell overflows (run spine-trial-3). Global route took a spine of 46.98 um,
-78% at the worst cut, without overflow too (run spine-trial-2).
+78% at the worst cut, without overflow too (run spine-trial-2). A taller
+spine for the hops' crosstalk was tried and left (section 7.8).
 
 A hop's route zig-zags between layers near the crowded pin edges, so each
 hop carries one ``BUFx12f`` at its middle, 10 um into the spine, which
-keeps every tile input under its 320 ps slew limit. Section 7 gives the
+keeps every tile input under its 320 ps slew limit. Each ``out_`` pin
+therefore drives only the first leg to that repeater. Section 7 gives the
 hops' delay by layer.
 
 A channel between two tiles carries no cells, since the tiles' 5.4 um halo
@@ -263,6 +265,7 @@ Without these rows the buffers were legalized into the spine, and the scan
 inputs crossed their tiles on M7 twice (run top-route-4).
 
 The top's floorplan is given in the table below, beside release 1.1's.
+Releases 1.3 and 1.4 keep release 1.2's.
 
 =================== ======================== ========================
 Item                Release 1.2              Release 1.1
@@ -512,15 +515,195 @@ M4     2,112  70.6        118.5       181.6       5.6      72.4
 M6     1,196  69.7        110.9       174.4       5.6      73.6
 ====== ====== =========== =========== =========== ======== ==========
 
-Each ``out_`` pin drives a whole hop with no repeater at the top, so the
-tile's SDC loads it with 48.6 fF: 250 um of M4 at 0.1894 fF/um (47.4 fF, the
-highest capacitance per um of the routing layers) and 1.2 fF for the next
-tile's ``in_`` pin. The floorplan puts a BUFx12f buffer at every ``out_`` pin
+At the top each hop carries a ``BUFx12f`` at its middle (section 5.2), so
+an ``out_`` pin drives only the first leg and the repeater's input: at most
+35.9 fF, and 26.9 fF on average, over the 5,526 legs of the top of run
+xtalk-trial-5 (a spine 11.88 um taller than release 1.4's, so its legs are
+at least as long). The tile is signed off before the top is routed, so
+its SDC loads each ``out_`` pin with a whole hop and no repeater, 48.6 fF:
+250 um of M4 at 0.1894 fF/um (47.4 fF, the highest capacitance per um of
+the routing layers) and 1.2 fF for the next tile's ``in_`` pin. That load
+bounds every leg that the floorplan gives a pin, by 12.7 fF at the worst
+one, and the tile's ``out_`` arrival holds for any of them. The floorplan puts a BUFx12f buffer at every ``out_`` pin
 and a BUFx2 buffer at every ``in_`` pin, so each pin has one strong driver or
 one light load. The output minimum is -15 ps: with the 10 ps hold uncertainty
 and at least 24 ps of hop wire at FF (180 um of M7, the layer of least
 delay), it covers 40 ps of clock skew between tiles, which the top's clock
 tree must therefore keep.
+
+7.7 Crosstalk
+-------------
+
+Crosstalk is timed by the layout tool's timer, which moves a late edge at
+SS and an early edge at FF by the net's couplings and by the timing windows
+of the neighbours that switch with it. Its fitted terms (the factor on late
+data, stacked inputs, floors and weights by arc) are off in every reading.
+The delta of a class is the difference between two readings of one session
+that differ only in the crosstalk terms, with clock reconvergence credit
+taken on equal transitions in both; a class timed in one reading and not in
+the other fails the analysis, and none did. Each level is read alone on its
+routed database, from which the timer takes every net's neighbours, with
+parasitics extracted with their couplings kept by pairs (couplings under
+0.1 fF grounded). The flat reading has both levels' netlists and coupled
+parasitics but no layout, so the timer estimates the neighbours there.
+``make xtalk`` runs every reading at both grades, in both modes, at SS for
+setup and FF for hold, and fails on a class under 0 with crosstalk and on
+parasitics without couplings.
+
+The target of every class is a slack of at least 0 with crosstalk, at both
+grades, in both modes, at each level and flat. The port budgets of
+section 7.2 stay, so a hop's crosstalk is spent inside its 250 ps. Release 1.3's
+classes at 833 ps (run xtalk-budget-1) are given in the table below, with
+the fix of each class that fails.
+
+====================== ========= ========= ======== ======================================
+Class (func, g1200)    Without   With      Delta    Fix
+                       ps        ps        ps
+====================== ========= ========= ======== ======================================
+tile, register to      +53.0     -81.7     -134.7   the tile's layout steps time crosstalk,
+register (SS)                                       so that repair closes with it, within
+                                                    the area budget of section 7.9
+tile, ``in_`` (SS)     +71.3     -70.6     -141.8   as above
+tile, ``cfg_`` (SS)    +49.9     -10.6     -60.4    as above
+tile, ``out_`` (SS)    +25.7     -13.4     -39.1    as above
+tile, ``in_`` (FF)     +10.2     -4.7      -14.9    hold repair under crosstalk, with no
+                                                    margin of its own for it
+tile, ``cfg_`` (FF)    +10.4     -5.8      -16.2    as above
+top, hops (SS)         +195.0    -6.8      -201.8   tracks (section 7.8), then the hops'
+                                                    drive
+top, top to tiles (SS) +122.8    -36.7     -159.5   tracks
+top, own registers     +88.7     -107.3    -195.9   tracks; repair under crosstalk
+(SS)
+top, inputs (SS)       +33.2     -129.3    -162.5   repair under crosstalk
+top, outputs (SS)      +61.3     -110.0    -171.3   repair under crosstalk
+top, inputs (FF)       +20.6     -1.2      -21.7    hold repair under crosstalk
+flat, worst (SS)       +33.2     -157.1    -190.3   both levels' fixes
+flat, worst (FF)       +6.4      +2.5      -3.9     none
+====================== ========= ========= ======== ======================================
+
+Release 1.4's layout (run xtalk-trial-8) reads as follows with crosstalk.
+The tile passes in both modes at both grades: setup at least +2.1 ps
+(``in_``) and hold at least +2.9 ps (``in_`` at FF). At ``g1200`` the top
+alone misses on its hops (-91.4 ps), on the paths into the tiles (-135.0
+ps), between its own registers (-237.1 ps), on its inputs (-136.1 ps setup,
+-11.4 ps hold) and outputs (-82.9 ps), and flat it misses by -188.3 ps of
+setup and -0.6 ps of hold; at ``g1062`` the top misses between its own
+registers (-65.6 ps) and on its inputs' hold (-11.4 ps), and flat by -26.5
+and -0.6 ps. These stay open with their causes (section 7.8 and runs
+xtalk-trial-1 to -8).
+
+The timer's crosstalk terms leave every clock arrival unchanged (0.0 ps at
+each register at both levels). The clock trees are therefore bounded apart
+from it: with every coupling of sign-off's extraction counted twice, the
+tile's mean insertion at SS moves from 186.1 to 199.9 ps and its spread
+from 14.3 to 20.7 ps (run xtalk-budget-1). Every clock net above the leaves
+carries the tree builder's rule of twice the spacing at both levels, and the
+leaves the glitch rule of section 7.10; ``make clock-rules`` fails on a net
+above the leaves without a rule.
+
+The analysis's error is read from three comparisons on release 1.3's
+layouts (run xtalk-budget-1):
+
+- On the routed tile, the flat reading's estimate of the neighbours gives
+  -97.4 ps where the reading on the layout gives -81.7 ps, 15.7 ps more
+  pessimistic. Inside the flat array the same paths read up to 75 ps worse
+  again, so the flat reading with crosstalk is a pessimistic one.
+- The open timer on sign-off's own extraction, with every coupling counted
+  twice for setup and none for hold, bounds the release 1.3 tile at -38.3 ps
+  of setup (delta -87.8 ps) and -5.7 ps of hold (-11.7 ps), against the
+  tool's -81.7 ps (-134.7 ps) and -5.8 ps (-12.2 ps). The tool's setup delta
+  exceeds a full doubling of every coupling by about half, and its hold
+  delta equals dropping them.
+- On the top, the tool's delta on the hops is -201.8 ps against -82.5 ps
+  at a doubling of every coupling, at which every hop keeps at least +137.7
+  ps of setup; measured against the 250 ps hop budget, the worst margin
+  falls from 78.4 to 0.1 ps (M2), and to -1.9 ps with the coupling to the
+  tiles' own metal that neither extraction sees.
+
+7.8 Spine tracks
+----------------
+
+Crosstalk on the hops grows with the crowding of the spine, so the tracks
+that the spine can give are derived first. The free tracks per um of the
+spine's own gcells are 25.93 on M2, 20.83 on M4 and 15.63 on M6, 62.39
+together. At 51.30 um the own gcells are 49.59 um tall and hold 3,093 free
+tracks at the worst cut; the floorplan's ceiling of 75% is 2,320 wires,
+and release 1.3's worst cut held 2,182 (70.5%), so about 140 tracks were
+left to give. The die goal of 142,000 um2 allows a die up to 192.6 um tall
+on the 737.15 um width, 13.4 um more than release 1.3's. The next height at
+which the bump mesh lies whole is 63.18 um, 11.88 um more (die 737.15 x
+191.16 um, 140,914 um2), with 3,839 free tracks at the worst cut: 746 more,
+or 559 more wires at 75%. Moving the worst cut's 880 M2 wires onto M4 and
+M6 would take 2,278 wires on 36.44 tracks per um, 85.6 um of spine at 75%,
+beyond the die goal, so only the height can be spent. At 63.18 um the
+worst cut held 2,205 wires, 57.4% of its free tracks, against 2,246 and
+72.6% at 51.30 um (runs xtalk-trial-5 and -4), and the hops' crosstalk fell
+from -270.8 to -200.9 ps. The bumps are centred on the die, though, so the
+taller die moves their rows 5.94 um further from each long edge, and the
+cells in the rows below the bottom tiles read 2.80% of VDD drop against
+the top's share of 2.1% (run xtalk-trial-7). The drop budget therefore
+leaves no height to give, and release 1.4 keeps the spine at 51.30 um.
+
+7.9 Tile area budget
+--------------------
+
+The tile's outline is fixed, and its utilization, counted on the routed
+tile with every placed cell but fill and decap, must stay at most 52% of its
+10,298 um2 core: 5,355 um2. Release 1.3's routed tile held 5,338 um2
+(51.84%), 17 um2 below it. One size step on the 921 ``out_`` drivers alone
+(``BUFx12f`` to ``BUFx16f``) would add 54 um2. The hold buffers of the scan
+links were 3,605 ``BUFx2`` and 1,129 ``BUFx4``, 378 um2; the kit's RVT delay
+cells give the same delay in about half the area, and release 1.4's 5,158
+hold cells take 326 um2. With that room, the tile's repair under crosstalk
+closed it at 5,301 um2 (51.48% on the routed tile, runs xtalk-trial-7 and
+-8), and its port cells were not touched.
+
+7.10 Glitch threshold
+---------------------
+
+A glitch is captured on the clock trees of ``clk`` and ``pclk`` (gated
+clocks included), on the inputs of the reset synchronizers, on ``scan_en``,
+on the ``ENA`` and ``SE`` inputs of the clock gates and on the configuration
+write strobes (``cfg_we`` of each tile and the request into the handshake's
+synchronizer). A quiet victim with capacitance ``Cg`` to quiet nodes (wire,
+pins) and ``Cc`` to aggressors that swing the full supply moves by at most
+``VDD * Cc / (Cc + Cg)`` when its holding driver is ignored. The glitch must
+stay inside the static noise margin of the receiving gate, so the largest
+share of a net's whole capacitance that couples to switching nets is the
+smallest noise margin over ``VDD``.
+
+The margins are taken at SS (0.63 V, 100 C) from DC transfer curves of the
+kit's transistor netlists, where ``VIL`` and ``VIH`` are the inputs at a
+gain of -1. The results are given in the table below, in mV. The clock
+inputs of ``SDFHx1`` and ``ICGx1`` and the ``SE`` input of ``SDFHx1`` are
+inverters with the fin ratio of ``INVx1`` and give the same values; the
+``ENA`` input of the clock gate drives a NOR with ``SE``, whose series
+p-channel pair lowers its switching point.
+
+=================== ======= ===== ===== ===== ===== ===== =====
+Receiver            Flavour VIL   VIH   VOL   VOH   NML   NMH
+=================== ======= ===== ===== ===== ===== ===== =====
+``INVx1`` ``A``     RVT     286   355   27    603   259   248
+``INVx1`` ``A``     LVT     258   352   40    594   218   242
+``INVx1`` ``A``     SLVT    232   355   56    582   176   227
+``ICGx1`` ``ENA``   RVT     279   349   28    602   251   253
+``ICGx1`` ``ENA``   LVT     243   337   42    593   202   256
+``ICGx1`` ``ENA``   SLVT    206   326   59    584   147   257
+``ICGx1`` ``SE``    SLVT    209   347   57    582   152   235
+=================== ======= ===== ===== ===== ===== ===== =====
+
+The smallest margin is 147 mV, at ``ENA`` of an SLVT clock gate, so the
+threshold is 147 / 630 = 0.234 of a net's capacitance (wire and pins;
+supply and tie nets count as quiet). The bound is conservative because the
+driver holds the victim: with an ``INVx1`` holding it and a 10 ps aggressor
+edge, the glitch reaches 147 mV only at a share of 0.28 to 0.29 on a 10 fF
+net and 0.75 to 0.94 on a 1 fF net. ``make glitch`` screens every such net
+of both levels against the threshold. The layout routes all of them at
+twice the layers' own spacing, which took the nets over the threshold
+from 54 in the tile and 139 at the top on release 1.3 (some of the top's
+counted in two classes) to 4 and 71 (run xtalk-trial-8). Three times the
+spacing took more from the hops' crosstalk than it gave (run
+xtalk-trial-6).
 
 8 Size
 ======

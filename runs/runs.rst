@@ -14,7 +14,10 @@ record. Slack is at SS with 5% derates and 30 ps setup uncertainty; before
 the clock tree it is with ideal clocks. A dash marks a figure that the stage
 does not give yet. Up to release 1.2 every run is at 941 ps; from run
 grade-budget-1 on, a sign-off row names its level and grade (``g1200`` at
-833 ps, ``g1062`` at 941 ps), and other rows are at 833 ps.
+833 ps, ``g1062`` at 941 ps), and other rows are at 833 ps. A row whose
+stage ends in ``xt`` gives the level's worst slack with the timer's
+crosstalk terms (``make xtalk``, setup at SS and hold at FF), and
+xtalk-budget-1 the flat worst with them on release 1.3.
 
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
 Run                Commit   Stage        WNS ps    TNS ps   Hold ps Overflow  DRC    Area um2     Record
@@ -61,4 +64,20 @@ release-1.3        d41a6bd  tile g1200   +49.5     0        +6.1    0         0 
 release-1.3        d41a6bd  tile g1062   +49.5     0        +6.1    0         0      5,304.0      release_1_3.rst
 release-1.3        d41a6bd  top g1200    +34.7     0        +16.3   0         0      3,539.5      release_1_3.rst
 release-1.3        d41a6bd  top g1062    +142.7    0        +16.3   0         0      3,539.5      release_1_3.rst
+xtalk-budget-1     d1e1d5b  crosstalk    -157.1    \-       +2.5    \-        \-     \-           xtalk_budget_1.rst
+xtalk-trial-1      \-       tile, xt     +0.7      0        +6.1    0         0      5,320        xtalk_trial_1.rst
+xtalk-trial-1      \-       top, xt      -185.6    \-       +24.6   3         0      \-           xtalk_trial_1.rst
+xtalk-trial-2      \-       top, xt      -399.8    \-       +22.1   3         3      \-           xtalk_trial_1.rst
+xtalk-trial-3      \-       top, xt      -156.1    \-       +2.5    4         0      \-           xtalk_trial_1.rst
+xtalk-trial-4      75e0588  tile, xt     +2.4      \-       +2.0    0         0      5,258        xtalk_trial_1.rst
+xtalk-trial-4      75e0588  top, xt      -125.0    \-       +4.6    1         0      \-           xtalk_trial_1.rst
+xtalk-trial-5      d02cb14  top, xt      -155.3    \-       -3.5    1         0      \-           xtalk_trial_1.rst
+xtalk-trial-6      \-       top, xt      -152.4    \-       \-      1         0      \-           xtalk_trial_1.rst
+xtalk-trial-7      ac65050  tile, xt     +2.1      \-       +2.9    0         0      5,302        xtalk_trial_1.rst
+xtalk-trial-7      ac65050  top, xt      -166.4    \-       -6.2    1         0      \-           xtalk_trial_1.rst
+xtalk-trial-8      5b706f7  top, xt      -237.1    \-       -11.4   3         0      \-           xtalk_trial_1.rst
+xtalk-signoff-1    5b706f7  tile g1200   +53.7     0        +6.8    0         0      5,266.6      xtalk_signoff_1.rst
+xtalk-signoff-1    5b706f7  tile g1062   +53.7     0        +6.8    0         0      5,266.6      xtalk_signoff_1.rst
+xtalk-signoff-1    5b706f7  top g1200    +45.2     0        +13.6   0         0      3,426.3      xtalk_signoff_1.rst
+xtalk-signoff-1    5b706f7  top g1062    +153.2    0        +13.6   0         \-     3,426.3      xtalk_signoff_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
