@@ -116,6 +116,39 @@ xtalk: $(if $(filter $(XTALK_BUILD)/%,$(XTALK_TILE_SPEF) $(XTALK_ARRAY_SPEF)),xt
 	  --tile-spef $(XTALK_TILE_SPEF) --array-spef $(XTALK_ARRAY_SPEF) --report $(XTALK_BUILD)/xtalk.rpt
 
 # ----------------------------------------------------------------------
+# The crosstalk terms on wires without coupling
+# ----------------------------------------------------------------------
+
+.PHONY: xtalk-uncoupled
+
+# xtalk_uncoupled LEVEL GRADE MODE CORNER: each last wire's delay without
+# and with the terms, beside its net's coupling (a measurement of the
+# model's error, with no verdict)
+define xtalk_uncoupled
+.PHONY: xtalk-uncoupled-$(1)-$(2)-$(3)-$(4)
+xtalk-uncoupled-$(1)-$(2)-$(3)-$(4): PNR_THREADS = $(XTALK_THREADS)
+xtalk-uncoupled-$(1)-$(2)-$(3)-$(4): $(if $(filter $(XTALK_BUILD)/%,$(XTALK_TILE_SPEF) $(XTALK_ARRAY_SPEF)),xtalk-extract)
+	@mkdir -p $(XTALK_BUILD)/uncoupled
+	@export $(XTALK_ENV) XTALK_LEVEL=$(1) XTALK_MODE=$(3) XTALK_CORNER=$(4) CLK_PERIOD_PS=$(PERIOD_$(2)) \
+	  XTALK_DB=$$(if $$(filter tile,$(1)),$(XTALK_TILE_DB),$(XTALK_ARRAY_DB)) \
+	  XTALK_SPEF=$$(if $$(filter tile,$(1)),$(XTALK_TILE_SPEF),$(XTALK_ARRAY_SPEF)) \
+	  XTALK_TILE_LEF=$(XTALK_VIEWS)/bpf_tile.lef \
+	  XTALK_TILE_LIB=$(XTALK_VIEWS)/bpf_tile_$(4).lib \
+	  XTALK_REPORT=$(XTALK_BUILD)/uncoupled/$(1)_$(2)_$(3)_$(4); \
+	  $$(call pnr_run,scripts/xtalk_uncoupled.tcl,$(XTALK_BUILD)/uncoupled/$(1)_$(2)_$(3)_$(4).log) \
+	  || { grep -h "Error" $(XTALK_BUILD)/uncoupled/$(1)_$(2)_$(3)_$(4).log; exit 1; }
+	@cat $(XTALK_BUILD)/uncoupled/$(1)_$(2)_$(3)_$(4).rpt
+endef
+
+$(foreach level,tile array,$(foreach corner,ss ff,\
+  $(eval $(call xtalk_uncoupled,$(level),$(LAYOUT_GRADE),func,$(corner)))))
+
+# Both levels at the layout's grade, setup at SS and hold at FF
+xtalk-uncoupled:
+	@$(MAKE) --no-print-directory -j $(XTALK_JOBS) \
+	  $(foreach level,tile array,$(foreach corner,ss ff,xtalk-uncoupled-$(level)-$(LAYOUT_GRADE)-func-$(corner)))
+
+# ----------------------------------------------------------------------
 # Glitch screen
 # ----------------------------------------------------------------------
 

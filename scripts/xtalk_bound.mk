@@ -4,7 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: xtalk-bound xtalk-bound-array xtalk-bound-tile xtalk-over-tile xtalk-share xtalk-bound-bad-input
+.PHONY: xtalk-bound xtalk-bound-array xtalk-bound-tile xtalk-bound-flat xtalk-over-tile xtalk-share xtalk-bound-bad-input
 
 BOUND_BUILD   ?= $(BUILD)/xtalk_bound
 BOUND_SIGNOFF ?= $(BUILD)/signoff
@@ -136,7 +136,45 @@ xtalk-bound-array: $(foreach grade,$(GRADES),$(BOUND_BUILD)/array/$(grade)/table
 xtalk-bound-tile: $(foreach grade,$(GRADES),$(BOUND_BUILD)/tile/$(grade)/table.txt)
 	@for grade in $(GRADES); do echo "bpf_tile, grade $$grade"; cat $(BOUND_BUILD)/tile/$$grade/table.txt; echo; done
 
-xtalk-bound: xtalk-bound-array xtalk-bound-tile xtalk-over-tile
+xtalk-bound: xtalk-bound-array xtalk-bound-tile xtalk-bound-flat xtalk-over-tile
+
+# ----------------------------------------------------------------------
+# Both levels flat
+# ----------------------------------------------------------------------
+
+# The routed top netlist and the tile's, with sign-off's extraction of
+# each level scaled alike, timed flat as make flat-timing times them (the
+# layout tool's timer without its sign-off aim, since the open timer does
+# not link the netlists without the cells' LEF): setup at SS with
+# couplings once and twice, hold at FF with them once and not at all.
+BOUND_TOP_NETLIST  ?= $(BUILD)/bpf_array/6_final.v
+BOUND_TILE_NETLIST ?= $(BOUND_VIEWS)/bpf_tile.v
+BOUND_FLAT_RUNS    := func_ss_x1 func_ss_x2 func_ff_x1 func_ff_x0 shift_ff_x0
+
+# xtalk_flat_run GRADE MODE CORNER COUPLING
+define xtalk_flat_run
+$(BOUND_BUILD)/flat/$(1)/$(2)_$(3)_$(4)/flat_timing.rpt: $(call xtalk_spef,array,$(4)) $(call xtalk_spef,tile,$(4)) \
+    scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "xtalk bound flat: grade $(1), $(2) at $(3), coupling $(4)"
+	@export FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 CLK_PERIOD_PS=$(PERIOD_$(1)) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+	  FLAT_TOP_NETLIST=$(BOUND_TOP_NETLIST) FLAT_TOP_SPEF=$(call xtalk_spef,array,$(4)) \
+	  FLAT_TOP_SOURCE="sign-off's extraction, couplings $(4)" FLAT_TILE_NETLIST=$(BOUND_TILE_NETLIST) \
+	  FLAT_TILE_SPEFS="$(foreach tile,0 1 2 3 4 5 6 7,$(call xtalk_spef,tile,$(4)))" FLAT_REPORT_DIR=$$(@D); \
+	  $$(call pnr_run,scripts/flat_timing.tcl,$$(@D)/run.log); \
+	  test -f $$@ || { grep -v STA-1212 $$(@D)/run.log | tail -20; exit 1; }
+endef
+
+$(foreach grade,$(GRADES),$(foreach run,$(BOUND_FLAT_RUNS),\
+  $(eval $(BOUND_BUILD)/flat/$(grade)/$(run)/flat_timing.rpt: PNR_THREADS = $(BOUND_THREADS)) \
+  $(eval $(call xtalk_flat_run,$(grade),$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(word 3,$(subst _, ,$(run)))))))
+
+xtalk-bound-flat: $(foreach grade,$(GRADES),$(foreach run,$(BOUND_FLAT_RUNS),$(BOUND_BUILD)/flat/$(grade)/$(run)/flat_timing.rpt))
+	@for grade in $(GRADES); do for run in $(BOUND_FLAT_RUNS); do \
+	  printf '%s %-12s ' $$grade $$run; \
+	  grep -h '^worst setup\|^worst hold' $(BOUND_BUILD)/flat/$$grade/$$run/flat_timing.rpt | tr '\n' ' ' | tr -s ' '; echo; \
+	done; done
 
 # ----------------------------------------------------------------------
 # Coupling share of the hop nets

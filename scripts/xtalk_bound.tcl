@@ -57,8 +57,9 @@ proc join_runs {table runs} {
   puts $out "Runs, worst slack in ps"
   foreach label $labels {
     set run [dict get $summary $label]
-    puts $out [format "  %-12s %-5s %s %5.0f ps  setup %7.1f  hold %7.1f  %s" $label [dict get $run mode] \
-      [dict get $run corner] [dict get $run period] [dict get $run setup] [dict get $run hold] [dict get $run spef]]
+    puts $out [format "  %-12s %-5s %s %5.0f ps  setup %7.1f (%s ends under 0)  hold %7.1f (%s)  %s" $label \
+      [dict get $run mode] [dict get $run corner] [dict get $run period] [dict get $run setup] \
+      [dict get $run setup_failing] [dict get $run hold] [dict get $run hold_failing] [dict get $run spef]]
   }
   puts $out ""
 
@@ -257,9 +258,26 @@ set period [get_property [get_clocks clk] period]
 set setup  [worst_slack -max]
 set hold   [worst_slack -min]
 
+# Every endpoint that misses, with its worst path's start
+set failing {}
+set ends [open $out_dir/ends.tsv w]
+puts $ends "# check\tslack_ps\tstart\tend"
+foreach {side check} {max setup min hold} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max -1e-6 -sort_by_slack] {
+    puts $ends [format "%s\t%.1f\t%s\t%s" $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    incr count
+  }
+  dict set failing $check $count
+}
+close $ends
+
 set summary [open $out_dir/summary.tsv w]
 foreach {key value} [list level $level mode $mode corner $corner period $period spef $spef \
-    libraries_replaced $replaced setup [format %.1f $setup] hold [format %.1f $hold]] {
+    libraries_replaced $replaced setup [format %.1f $setup] hold [format %.1f $hold] \
+    setup_failing [dict get $failing setup] hold_failing [dict get $failing hold]] {
   puts $summary "$key\t$value"
 }
 close $summary
