@@ -400,3 +400,16 @@ below.
        levels; at the top it was tried at global route and on extracted
        wires and left out, since both read worse.
      - runs xtalk-trial-1 to -5, and the drop in the release's sign-off
+   * - 40
+     - The layout tool's crosstalk terms add delay to wires that couple to
+       nothing: about 50 ps at SS on every last wire into a register or a
+       tile at the top, and 5 ps in the tile, so the verdict of ``make
+       xtalk`` at the top is not crosstalk alone and cannot say which
+       endpoints a fix must reach.
+     - high
+     - ``make xtalk-uncoupled`` measures the term on every such wire by
+       its net's coupling; ``make xtalk-bound`` reads every endpoint of
+       both levels, each alone and flat, at both grades and modes, with
+       couplings doubled and removed, and lists those under 0. The verdict
+       of ``make xtalk`` stays the tool's, and the top stays open.
+     - run xtalk-bound-2 (specification, section 7.7)

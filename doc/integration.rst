@@ -232,6 +232,19 @@ crosstalk sign-off should:
 - noise propagated through gates, and glitches on nets outside the screened
   classes.
 
+The layout tool's terms also add about 50 ps at SS to every last wire
+into a register or a tile at the top, whether or not it couples to
+anything (5 ps in the tile), so the top's figures with crosstalk are
+pessimistic by about that much on every class. The bound in the open
+timer on sign-off's extraction (every coupling doubled for setup, removed
+for hold; ``make xtalk-bound``) passes the tile and every hop, and names
+the top's endpoints that miss on release 1.4's layout: at ``g1200`` a
+functional-mode scan link, 17 ``in_window`` inputs and ``cfg_wdata[28]``
+into tile 4 for setup, and at both grades three ``in_length`` inputs for
+hold by up to 3.3 ps (run xtalk-bound-2; specification, section 7.7). An
+integrator that budgets the inputs should read these ports' timing with
+that margin.
+
 The tile's timing views and SPEF are written without crosstalk, as
 sign-off reads them. ``make handoff`` adds each level's parasitics with
 their couplings kept by pairs (``bpf_tile_coupled.spef``,

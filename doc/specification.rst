@@ -592,6 +592,20 @@ registers (-65.6 ps) and on its inputs' hold (-11.4 ps), and flat by -26.5
 and -0.6 ps. These stay open with their causes (section 7.8 and runs
 xtalk-trial-1 to -8).
 
+The independent bound on the same layout (run xtalk-bound-2: sign-off's
+extraction in the open timer, every coupling doubled for setup and removed
+for hold) passes the tile at both grades and in both modes (setup +22.2
+ps at ``g1200``, hold +1.1 ps) and every hop (+94.6 ps alone, +41.9 ps
+flat), and leaves the top with 19 setup endpoints under 0 at ``g1200``
+(51 with the coupling to the tiles' metal) and 3 hold endpoints at both
+grades: a functional-mode scan link across the die (-91.0 ps), inputs from
+``in_window`` behind their hold cells (-18.0 ps; -29.1 ps with the
+tiles' metal), ``cfg_wdata[28]`` into tile 4 (-7.9 ps, -29.0 ps flat) and,
+for hold, ``in_length`` (-3.3 ps, -4.5 ps flat). At ``g1062`` every setup
+run of the bound passes (+17.0 ps). Against the hop budget of 250 ps, the
+worst margins at a doubling are -47.5 ps on M2, -22.8 ps on M4 and +12.1
+ps on M6; the tiles' port slack carries the rest.
+
 The timer's crosstalk terms leave every clock arrival unchanged (0.0 ps at
 each register at both levels). The clock trees are therefore bounded apart
 from it: with every coupling of sign-off's extraction counted twice, the
@@ -619,6 +633,15 @@ layouts (run xtalk-budget-1):
   ps of setup; measured against the 250 ps hop budget, the worst margin
   falls from 78.4 to 0.1 ps (M2), and to -1.9 ps with the coupling to the
   tiles' own metal that neither extraction sees.
+- On release 1.4's layout (run xtalk-bound-2), the terms add 46 to 52 ps
+  at SS to every last wire into a register or a tile at the top that
+  couples to nothing (3,402 wires, 51.2 ps on average, 72.4 ps at most),
+  and 5.4 ps on average in the tile (10,140 wires); they add nothing at
+  FF. A wire without coupling cannot be slowed by a neighbour, so every
+  class of the top reads about 50 ps worse with the terms than crosstalk
+  on its wires makes it. The tool's help does not say what the term
+  stands for. The verdict of ``make xtalk`` stays the terms', and the
+  bound names what is certainly open.
 
 7.8 Spine tracks
 ----------------

@@ -17,7 +17,10 @@ grade-budget-1 on, a sign-off row names its level and grade (``g1200`` at
 833 ps, ``g1062`` at 941 ps), and other rows are at 833 ps. A row whose
 stage ends in ``xt`` gives the level's worst slack with the timer's
 crosstalk terms (``make xtalk``, setup at SS and hold at FF), and
-xtalk-budget-1 the flat worst with them on release 1.3.
+xtalk-budget-1 the flat worst with them on release 1.3. A row whose stage
+ends in ``bd`` gives the worst slack in the open timer with every coupling
+of sign-off's extraction doubled for setup at SS and removed for hold at
+FF (``make xtalk-bound``), at ``g1200``.
 
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
 Run                Commit   Stage        WNS ps    TNS ps   Hold ps Overflow  DRC    Area um2     Record
@@ -80,4 +83,7 @@ xtalk-signoff-1    5b706f7  tile g1200   +53.7     0        +6.8    0         0 
 xtalk-signoff-1    5b706f7  tile g1062   +53.7     0        +6.8    0         0      5,266.6      xtalk_signoff_1.rst
 xtalk-signoff-1    5b706f7  top g1200    +45.2     0        +13.6   0         0      3,426.3      xtalk_signoff_1.rst
 xtalk-signoff-1    5b706f7  top g1062    +153.2    0        +13.6   0         \-     3,426.3      xtalk_signoff_1.rst
+xtalk-bound-2      5b706f7  tile, bd     +22.2     \-       +1.1    \-        \-     \-           xtalk_bound_2.rst
+xtalk-bound-2      5b706f7  top, bd      -91.0     \-       -3.3    \-        \-     \-           xtalk_bound_2.rst
+xtalk-bound-2      5b706f7  flat, bd     -91.0     \-       -4.5    \-        \-     \-           xtalk_bound_2.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
