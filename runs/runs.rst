@@ -20,7 +20,8 @@ crosstalk terms (``make xtalk``, setup at SS and hold at FF), and
 xtalk-budget-1 the flat worst with them on release 1.3. A row whose stage
 ends in ``bd`` gives the worst slack in the open timer with every coupling
 of sign-off's extraction doubled for setup at SS and removed for hold at
-FF (``make xtalk-bound``), at ``g1200``.
+FF (``make xtalk-bound``), at ``g1200``; trial-10's is the flow's own
+reading of the same bound.
 
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
 Run                Commit   Stage        WNS ps    TNS ps   Hold ps Overflow  DRC    Area um2     Record
@@ -86,4 +87,6 @@ xtalk-signoff-1    5b706f7  top g1062    +153.2    0        +13.6   0         \-
 xtalk-bound-2      5b706f7  tile, bd     +22.2     \-       +1.1    \-        \-     \-           xtalk_bound_2.rst
 xtalk-bound-2      5b706f7  top, bd      -91.0     \-       -3.3    \-        \-     \-           xtalk_bound_2.rst
 xtalk-bound-2      5b706f7  flat, bd     -91.0     \-       -4.5    \-        \-     \-           xtalk_bound_2.rst
+xtalk-trial-9      4e4326d  top, bd      +1.9      \-       -3.3    \-        0      \-           xtalk_trial_1.rst
+xtalk-trial-10     4e4326d  top, bd      -11.9     \-       +9.9    \-        0      \-           xtalk_trial_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================

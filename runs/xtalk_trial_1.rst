@@ -3,7 +3,7 @@
 .. ======================================================================
 
 =================================================================
-Runs xtalk-trial-1 to -8: Layout Trials with Crosstalk
+Runs xtalk-trial-1 to -10: Layout Trials with Crosstalk
 =================================================================
 
 1 Trials
@@ -140,3 +140,56 @@ xtalk-trial-8  22,226   4,055    5,350     815        69%      3          0
 Repair counts the slew, length and timing buffers. The ``g1200`` drop of
 both levels was read on trial-7 (the top's, 2.80%) and trial-8, the
 release's layout (run xtalk-signoff-1).
+
+5 Repair against the bound (trials 9 and 10)
+============================================
+
+The bound on release 1.4's layout (run xtalk-bound-2) left few endpoints
+that certainly miss, so the last means tried was an ECO on the routed top
+that repairs against the bound itself rather than the timer's crosstalk
+terms: ``make eco-bound-array`` (``flow/array/eco_bound.tcl``) extracts the
+top with its couplings by pairs, doubles them for the slow corner and
+removes them for the fast one, and runs setup repair (margin 12 ps) and
+then hold repair, which may not take setup slack, before routing the
+changed nets and filling again. Both trials started from trial-8's routed
+top (its ``5_3_eco`` database) and were not made steps of the flow.
+
+- xtalk-trial-9, hold margin 18 ps (to cover the 13.2 ps by which
+  sign-off reads ``in_length[7]``'s hold below the flow): setup repair
+  resized 118 cells (45 up, 70 to another threshold, 3 down), hold repair
+  resized 63 and added 465 hold buffers. The flow then read +0.3 ps of
+  setup with couplings doubled (-118.5 ps before) and +9.9 ps of hold
+  with them removed, ``in_length[7]`` unchanged, since more padding there
+  would break its setup. On sign-off's extraction (``signoff run --only
+  slack,electrical,ir`` at ``g1200``, then ``make xtalk-bound``):
+
+  .. code-block:: text
+
+     run            top g1200      top g1062      flat g1200     flat g1062
+     setup SS x1    +16.6          +124.6         +16.5          +124.5
+     setup SS x2    +1.9           +109.9         +1.6           +106.8
+     setup SS x2t   -11.7 (19)     +96.3              -              -
+     hold FF x1     +13.7          +13.7          +6.7           +6.7
+     hold FF x0     -3.3 (3)       -3.3 (3)       -4.3           -4.3
+
+  Sign-off's slack and electrical checks passed, and the top's drop at
+  ``g1200`` read 1.98% of VDD. The scan link, ``cfg_wdata[28]`` and the
+  inputs now pass with every coupling doubled, but 19 ``in_window`` inputs
+  still miss with the tiles' metal added (-11.7 ps), and the three
+  ``in_length`` holds are as before. The hold buffers, placed for the
+  flow's 18 ps on the inputs, took 28.6 ps from the top's setup without
+  crosstalk (+45.2 to +16.6 ps, ``in_valid`` to a configuration strobe).
+- xtalk-trial-10, hold margin 5 ps, to keep that setup: the same 118
+  resizes and 30 hold buffers. Routed, the flow read -11.9 ps of setup
+  with couplings doubled (``in_window[20]``), where its estimate before
+  routing had been +7.3 ps: the routes of the changed nets moved the
+  inputs' couplings by more than the margin. It was not signed off.
+
+Neither trial closes the top under the bound, and each costs margin
+elsewhere: the inputs from ``in_window`` and ``in_length`` carry the
+port's length buffer and hold cells behind a 425 ps input delay, so their
+setup with couplings doubled and their hold with couplings removed leave
+no common window, and the flow does not see either the tiles' metal under
+them or sign-off's hold on ``in_length``. Release 1.4 keeps trial-8's
+layout; the stage stays for the next layout, whose inputs would need
+their wires spaced or moved off the tiles.
