@@ -60,6 +60,8 @@ proc join_runs {table runs} {
     puts $out [format "  %-12s %-5s %s %5.0f ps  setup %7.1f (%s ends under 0)  hold %7.1f (%s)  %s" $label \
       [dict get $run mode] [dict get $run corner] [dict get $run period] [dict get $run setup] \
       [dict get $run setup_failing] [dict get $run hold] [dict get $run hold_failing] [dict get $run spef]]
+    puts $out [format "  %-12s clock at the registers: mean %s ps, spread %s ps; spread over the tiles %s ps" "" \
+      [dict get $run clock_mean] [dict get $run clock_spread] [dict get $run tile_spread]]
   }
   puts $out ""
 
@@ -274,10 +276,33 @@ foreach {side check} {max setup min hold} {
 }
 close $ends
 
+# Clock arrival over the registers (late at SS, early at FF) and, at the
+# top, its spread over the tiles' clock pins
+set arrival_property [expr {$corner eq "ss" ? "arrival_max_rise" : "arrival_min_rise"}]
+set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "bpf_tile"} continue
+  get_property $pin $arrival_property
+}]]
+set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set clock_spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+set tile_spread -
+if {$level eq "array"} {
+  set tile_arrivals {}
+  foreach cell [get_cells -filter "ref_name == bpf_tile" *] {
+    lappend tile_arrivals [get_property [get_pins [get_full_name $cell]/clk] $arrival_property]
+  }
+  set tile_arrivals [lsort -real $tile_arrivals]
+  if {[llength $tile_arrivals] != 8} {
+    error "xtalk_bound.tcl: [llength $tile_arrivals] tile clock pins found"
+  }
+  set tile_spread [format %.1f [expr {[lindex $tile_arrivals end] - [lindex $tile_arrivals 0]}]]
+}
+
 set summary [open $out_dir/summary.tsv w]
 foreach {key value} [list level $level mode $mode corner $corner period $period spef $spef \
     libraries_replaced $replaced setup [format %.1f $setup] hold [format %.1f $hold] \
-    setup_failing [dict get $failing setup] hold_failing [dict get $failing hold]] {
+    setup_failing [dict get $failing setup] hold_failing [dict get $failing hold] \
+    clock_mean [format %.1f $clock_mean] clock_spread [format %.1f $clock_spread] tile_spread $tile_spread] {
   puts $summary "$key\t$value"
 }
 close $summary
