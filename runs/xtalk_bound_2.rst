@@ -24,8 +24,9 @@ unchanged) was read in two ways besides ``make xtalk`` (run xtalk-trial-8):
   flat (``make xtalk-bound-flat``; the flat runs use the layout tool's
   timer without its sign-off aim, as ``make flat-timing`` does, because
   the open timer does not link the netlists without the cells' LEF). Each
-  run now counts and lists every endpoint under 0 (``ends.tsv``). The top
-  is also read with the coupling to the tiles' own metal added (x2t).
+  run now counts and lists every endpoint under 0 (``ends.tsv``) and gives
+  the clock's arrival at the registers and its spread over the tiles. The
+  top is also read with the coupling to the tiles' own metal added (x2t).
 
 2 The crosstalk terms on wires without coupling
 ===============================================
@@ -96,6 +97,23 @@ tile budgets leave a hop, the worst margins at x2 are -47.5 ps on M2,
 -22.8 ps on M4 and +12.1 ps on M6 (-0.3 ps on M6 at x2t), so the hops'
 crosstalk is not spent inside their budget, and the tiles' port slack
 carries it.
+
+Clock arrival at the registers (mean, in ps) and its spread over the
+eight tiles' clock pins at the top, from the same runs:
+
+.. code-block:: text
+
+   run            tile mean (spread)   top mean   top spread over tiles
+   SS x1          187.3 (17.4)         555.4      17.2
+   SS x2          199.8 (18.8)         598.4      17.8
+   FF x1          90.6 (8.7)           288.6      15.3
+   FF x0          84.6 (9.1)           261.4      18.7
+
+Doubling every coupling delays the top's mean insertion by 43.0 ps at SS
+and the tile's by 12.5 ps, and moves the skew between tiles by 0.6 ps at
+SS and 3.4 ps at FF; both launch and capture take the same factor here,
+so these figures show the trees' sensitivity and not a bound on their
+skew.
 
 4 What this changes
 ===================
