@@ -89,4 +89,8 @@ xtalk-bound-2      5b706f7  top, bd      -91.0     \-       -3.3    \-        \-
 xtalk-bound-2      5b706f7  flat, bd     -91.0     \-       -4.5    \-        \-     \-           xtalk_bound_2.rst
 xtalk-trial-9      4e4326d  top, bd      +1.9      \-       -3.3    \-        0      \-           xtalk_trial_1.rst
 xtalk-trial-10     4e4326d  top, bd      -11.9     \-       +9.9    \-        0      \-           xtalk_trial_1.rst
+release-1.4        abc7a9d  tile g1200   +53.7     0        +6.8    0         0      5,266.6      release_1_4.rst
+release-1.4        abc7a9d  tile g1062   +53.7     0        +6.8    0         0      5,266.6      release_1_4.rst
+release-1.4        abc7a9d  top g1200    +45.2     0        +13.6   0         0      3,426.3      release_1_4.rst
+release-1.4        abc7a9d  top g1062    +153.2    0        +13.6   0         0      3,426.3      release_1_4.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
