@@ -298,7 +298,7 @@ Bump feed points    \-                                    ``bpf_array.power.toml
 8 Status
 ========
 
-Both levels are signed off at both grades on one layout (run
+Release 1.3 signed both levels off at both grades on one layout (run
 grade-signoff-1): the tile rebuilt at 833 ps with the outline, floorplan
 and pins of release 1.2 (its LEF pins and the top's are the same as release
 1.2's), and the top on release 1.2's die of 737.154 x 179.28 um, with the
@@ -311,9 +311,13 @@ Release 1.2 is commit 8aaf696 (run release-1.2), release 1.1 commit 3c1708d
 built by ``make release`` on its own checkout, at 941 ps only. DRC is
 judged on sign-off's samples of windows, given in the run records.
 
-Release 1.4 is in preparation on main: both levels rebuilt with the tile
-closed under crosstalk, signed off at both grades (run xtalk-signoff-1),
-with the top and flat open under crosstalk and some glitch-screened nets
-over their threshold (section 6.2 and ``signoff/pending``). Its ``make
-release`` run has not been made. The views of section 7 then also carry
-each level's SPEF with couplings.
+Release 1.4 is commit abc7a9d: both levels rebuilt with the tile closed
+under crosstalk, on release 1.3's RTL, outline, pins and die. On it,
+``make release`` from a fresh clone rebuilt both levels, signed them off
+at both grades under the release bars, ran every own check and built the
+views of section 7, each level's SPEF with couplings among them (run
+release-1.4). Two own checks are open, as ``signoff/pending`` lists them:
+the top and flat under crosstalk, and some glitch-screened nets over
+their threshold (section 6.2). The inputs' port budgets are the
+integrator's to keep with that margin: the bound names ``in_window`` and
+``in_length`` among the endpoints that miss.
