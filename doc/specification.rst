@@ -593,8 +593,8 @@ and -0.6 ps. These stay open with their causes (section 7.8 and runs
 xtalk-trial-1 to -8).
 
 The independent bound on the same layout (run xtalk-bound-2: sign-off's
-extraction in the open timer, every coupling doubled for setup and removed
-for hold) passes the tile at both grades and in both modes (setup +22.2
+extraction in the open timer, and flat in the layout tool's plain timer,
+every coupling doubled for setup and removed for hold) passes the tile at both grades and in both modes (setup +22.2
 ps at ``g1200``, hold +1.1 ps) and every hop (+94.6 ps alone, +41.9 ps
 flat), and leaves the top with 19 setup endpoints under 0 at ``g1200``
 (51 with the coupling to the tiles' metal) and 3 hold endpoints at both

@@ -22,7 +22,7 @@ unchanged) was read in two ways besides ``make xtalk`` (run xtalk-trial-8):
   twice for setup at SS, once and not at all for hold at FF, at both
   grades and in both modes, each level alone and, new in this run, both
   flat (``make xtalk-bound-flat``; the flat runs use the layout tool's
-  timer without its sign-off aim, as ``make flat-timing`` does, because
+  plain timer, with no crosstalk terms, as ``make flat-timing`` does, because
   the open timer does not link the netlists without the cells' LEF). Each
   run now counts and lists every endpoint under 0 (``ends.tsv``) and gives
   the clock's arrival at the registers and its spread over the tiles. The

@@ -144,7 +144,7 @@ xtalk-bound: xtalk-bound-array xtalk-bound-tile xtalk-bound-flat xtalk-over-tile
 
 # The routed top netlist and the tile's, with sign-off's extraction of
 # each level scaled alike, timed flat as make flat-timing times them (the
-# layout tool's timer without its sign-off aim, since the open timer does
+# layout tool's plain timer, with no crosstalk terms, since the open timer does
 # not link the netlists without the cells' LEF): setup at SS with
 # couplings once and twice, hold at FF with them once and not at all.
 BOUND_TOP_NETLIST  ?= $(BUILD)/bpf_array/6_final.v
