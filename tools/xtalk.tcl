@@ -42,3 +42,11 @@ proc net_couplings {net} {
   }
   return [list $wire $coupled $unnamed [lsort -real -decreasing -index 1 $aggressors]]
 }
+
+# Extraction that keeps every coupling however small (threshold 0), with
+# the search for neighbours as wide as the extractor takes it
+proc extract_every_coupling {rules spef tracks depth} {
+  extract_parasitics -ext_model_file $rules -pairs -coupling_threshold 0 \
+    -cc_model $tracks -context_depth $depth
+  write_spef $spef
+}
