@@ -33,6 +33,8 @@ include $(sort $(wildcard tools/*.mk))
 -include scripts/flat_timing.mk
 -include scripts/xtalk.mk
 -include scripts/xtalk_bound.mk
+-include scripts/xtalk_factor.mk
+-include scripts/xtalk_terms.mk
 -include signoff/signoff.mk
 
 clean:
