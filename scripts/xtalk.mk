@@ -164,23 +164,72 @@ $(GLITCH_THRESHOLD): scripts/noise_margin.py
 	python3 scripts/noise_margin.py --build-dir $(@D) --json $@ --jobs $(XTALK_JOBS) > $(@D)/noise_margin.txt \
 	  || { tail -20 $(@D)/noise_margin.txt; exit 1; }
 
-glitch-tile: $(if $(filter $(XTALK_BUILD)/%,$(XTALK_TILE_SPEF)),$(XTALK_BUILD)/bpf_tile.spef) $(GLITCH_THRESHOLD)
-	@python3 scripts/glitch_screen.py --spef $(XTALK_TILE_SPEF) --netlist $(XTALK_TILE)/6_final.v \
-	  --threshold-file $(GLITCH_THRESHOLD) --synchronous-reset --liberty $(GLITCH_LIBERTY) \
-	  --csv $(XTALK_BUILD)/glitch_tile.csv > $(XTALK_BUILD)/glitch_tile.rpt; status=$$?; \
-	  cat $(XTALK_BUILD)/glitch_tile.rpt; exit $$status
+# Judgement of the nets over the screen: margins as above, aggressor
+# edges from the timer at FF
+GLITCH_MARGINS   ?= $(GLITCH_THRESHOLD)
+GLITCH_JOBS      ?= 2
+GLITCH_EDGES     := $(foreach vt,RVT LVT SLVT,'$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_$(vt)_FF_*')
+GLITCH_NETLIST_tile  = $(XTALK_TILE)/6_final.v
+GLITCH_NETLIST_array = $(XTALK_ARRAY)/6_final.v
+GLITCH_SPEF_tile     = $(XTALK_TILE_SPEF)
+GLITCH_SPEF_array    = $(XTALK_ARRAY_SPEF)
 
-glitch-array: $(if $(filter $(XTALK_BUILD)/%,$(XTALK_ARRAY_SPEF)),$(XTALK_BUILD)/bpf_array.spef) $(GLITCH_THRESHOLD)
-	@python3 scripts/glitch_screen.py --spef $(XTALK_ARRAY_SPEF) --netlist $(XTALK_ARRAY)/6_final.v \
-	  --threshold-file $(GLITCH_THRESHOLD) --liberty $(GLITCH_LIBERTY) $(XTALK_VIEWS)/bpf_tile_ss.lib \
-	  --csv $(XTALK_BUILD)/glitch_array.csv > $(XTALK_BUILD)/glitch_array.rpt; status=$$?; \
-	  cat $(XTALK_BUILD)/glitch_array.rpt; exit $$status
+# glitch_slews LEVEL: fastest rise and fall of every net, open timer. The
+# netlist is hashed rather than made a prerequisite, so that the judgement
+# never starts a layout run.
+GLITCH_TILE_LIB_tile  =
+GLITCH_TILE_LIB_array = $(XTALK_VIEWS)/bpf_tile_ff.lib
+
+define glitch_slews
+$(XTALK_BUILD)/glitch_slews_$(1).tsv: scripts/glitch_slews.tcl constraints/bpf_$(1).sdc $$(GLITCH_SPEF_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@for file in $$(GLITCH_NETLIST_$(1)) $$(GLITCH_TILE_LIB_$(1)); do \
+	  test -f $$$$file || { echo "glitch: no $$$$file"; exit 1; }; done
+	@sha256sum $$(GLITCH_NETLIST_$(1)) $$(GLITCH_TILE_LIB_$(1)) $$(filter-out FORCE,$$^) > $$@.inputs.new
+	@if ! cmp -s $$@.inputs.new $$@.inputs || [ ! -f $$@ ]; then \
+	  echo "glitch: edges of $(1) at FF"; rm -f $$@; \
+	  export $(XTALK_ENV) CLK_PERIOD_PS=$(PERIOD_$(LAYOUT_GRADE)) GLITCH_LEVEL=$(1) GLITCH_CORNER=ff \
+	    GLITCH_NETLIST=$$(GLITCH_NETLIST_$(1)) GLITCH_SPEF=$$(GLITCH_SPEF_$(1)) \
+	    GLITCH_TILE_LIB=$$(GLITCH_TILE_LIB_array) GLITCH_SLEWS=$$@.new; \
+	  sta -threads 1 -no_init -no_splash -exit scripts/glitch_slews.tcl > $$(@D)/glitch_slews_$(1).log 2>&1 \
+	    || { grep -v Warning $$(@D)/glitch_slews_$(1).log | tail -20; rm -f $$@.new $$@.inputs.new; exit 1; }; \
+	  mv $$@.new $$@; mv $$@.inputs.new $$@.inputs; \
+	else rm $$@.inputs.new; fi
+endef
+
+$(foreach level,tile array,$(eval $(call glitch_slews,$(level))))
+
+# The screen's own failures (a class without nets, an unparsed file) fail
+# the judgement, and its nets over the threshold are simulated.
+GLITCH_SCREEN_tile  = --synchronous-reset --liberty $(GLITCH_LIBERTY)
+GLITCH_SCREEN_array = --liberty $(GLITCH_LIBERTY) $(XTALK_VIEWS)/bpf_tile_ss.lib
+
+define glitch_level
+glitch-$(1): $(if $(filter $(XTALK_BUILD)/%,$(XTALK_$(2)_SPEF)),$(XTALK_BUILD)/bpf_$(1).spef) $(GLITCH_THRESHOLD) \
+    $(XTALK_BUILD)/glitch_slews_$(1).tsv
+	@rm -f $(XTALK_BUILD)/glitch_$(1).csv $(XTALK_BUILD)/glitch_judge_$(1).csv
+	@python3 scripts/glitch_screen.py --spef $$(GLITCH_SPEF_$(1)) --netlist $$(GLITCH_NETLIST_$(1)) \
+	  --threshold-file $(GLITCH_THRESHOLD) $$(GLITCH_SCREEN_$(1)) \
+	  --csv $(XTALK_BUILD)/glitch_$(1).csv > $(XTALK_BUILD)/glitch_$(1).rpt; status=$$$$?; \
+	  cat $(XTALK_BUILD)/glitch_$(1).rpt; echo; \
+	  python3 scripts/glitch_judge.py --screen-csv $(XTALK_BUILD)/glitch_$(1).csv \
+	    --screen-report $(XTALK_BUILD)/glitch_$(1).rpt --screen-status $$$$status \
+	    --spef $$(GLITCH_SPEF_$(1)) --netlist $$(GLITCH_NETLIST_$(1)) --margins $(GLITCH_MARGINS) \
+	    --slews $(XTALK_BUILD)/glitch_slews_$(1).tsv --slew-liberty $(GLITCH_EDGES) \
+	    --liberty $(GLITCH_LIBERTY) $(if $(filter array,$(1)),$(XTALK_VIEWS)/bpf_tile_ss.lib) \
+	    --build-dir $(XTALK_BUILD)/glitch_judge_$(1) --jobs $(GLITCH_JOBS) --mend \
+	    --csv $(XTALK_BUILD)/glitch_judge_$(1).csv > $(XTALK_BUILD)/glitch_judge_$(1).rpt 2>&1; judged=$$$$?; \
+	  cat $(XTALK_BUILD)/glitch_judge_$(1).rpt; exit $$$$judged
+endef
+
+$(eval $(call glitch_level,tile,TILE))
+$(eval $(call glitch_level,array,ARRAY))
 
 # Both levels run, and make fails after the second if either failed.
 glitch:
 	@failed=""; for level in tile array; do \
 	  $(MAKE) --no-print-directory glitch-$$level || failed="$$failed $$level"; \
-	done; test -z "$$failed" || { echo "glitch screen failed at:$$failed"; exit 1; }
+	done; test -z "$$failed" || { echo "glitch judgement failed at:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Clock routing rules
