@@ -157,6 +157,9 @@ never mix clocks and hold at most 400 flip-flops. A tile has
 ceil(flip-flops / 350) chains, and at least 24. The chains of each tile run
 to die pins on the die's outer edge beside that tile, so they never enter the
 spine. The top's own flip-flops form their own chains, one set for each clock.
+Each of the top's chains covers one region along the spine, of equal
+flip-flop counts, and reaches it and returns over flip-flops of the regions on
+the way, so that no link exceeds the limit of section 7.11.
 Every register bank is gated through ``clock_gate``, the kit's integrated
 clock gate, whose test enable is ``scan_en``. Scan ports stand in the RTL of
 both levels with outputs tied low, and the flow swaps and stitches.
@@ -736,6 +739,42 @@ from 54 in the tile and 139 at the top on release 1.3 (some of the top's
 counted in two classes) to 4 and 71 (run xtalk-trial-8). Three times the
 spacing took more from the hops' crosstalk than it gave (run
 xtalk-trial-6).
+
+7.11 Scan links
+---------------
+
+A scan link is the wire from one element of a chain to the next: from a
+``scan_in`` pin to the first flip-flop's SI, from each flip-flop's QN to the
+next SI, and from the last QN to ``scan_out``. Its length is the Manhattan
+distance between those pins in the placed or routed layout. No link may be
+longer than 200 um at either level, and ``make scan-tile`` and ``make
+scan-array`` check every link of the layout that they simulate before they
+simulate it.
+
+In shift mode a link is a hold path at 100 MHz, and a longer link only adds
+delay, so hold sets no upper bound. In functional mode SI is timed like any
+other register input, so a link is a setup path at 833 ps, and setup bounds
+its length. The rates below were measured on release 1.4's routed top at SS,
+and with every coupling doubled (runs release-1.4 and xtalk-bound-2).
+
+=============================================== ==================================
+Figure                                          Value
+=============================================== ==================================
+Setup slack of links under 5 um                 +470 ps worst, +662 ps median
+Repaired link of 399 to 480 um (11 to 22 cells) 1.0 to 1.34 ps/um
+Link of 100 to 190 um between configuration     up to 2.5 ps/um
+ranks, clock skew included
+Added with every coupling doubled               0.39 ps/um
+=============================================== ==================================
+
+The fixed part of a link (clock to QN, the SI setup and the 30 ps
+uncertainty) takes about 171 ps at the median, which leaves about 662 ps for
+its wire. At 1.73 ps/um under the bound a 200 um link takes 346 ps and keeps
+about +316 ps, and at the steepest rate, 2.9 ps/um, it still keeps about +84
+ps. The limit must also let a chain bridge the widest stretch of the spine
+without flip-flops, about 150 um between configuration ranks, and no link can
+then reach from the left end to the row crossing, more than 400 um away. The
+tile's longest link is 47.3 um, and 12.0 um between flip-flops.
 
 8 Size
 ======

@@ -10,12 +10,18 @@ FLOW_HOME ?= /opt/orfs/flow
 # Scan shift through every chain of the tile
 # ----------------------------------------------------------------------
 
+# Longest scan link at both levels, in um between the pins: from scan_in
+# to the first flop, from flop to flop and from the last flop to scan_out
+SCAN_LINK_LIMIT_UM := 200
+
 TILE_LAYOUT := $(BUILD)/bpf_tile
 NETLIST     ?= $(firstword $(wildcard $(TILE_LAYOUT)/6_final.v) $(TILE_LAYOUT)/3_place.v)
+SCAN_DEF    ?= $(patsubst %.v,%.def,$(NETLIST))
 CHAINS      ?= $(TILE_LAYOUT)/scan_chains.txt
 SCAN_WORK   := $(BUILD)/scripts/scan_tile
 
-scan-tile: $(NETLIST) $(CHAINS) tb/scan/scan_shift_tb.sv scripts/scan_shift.py
+scan-tile: $(NETLIST) $(CHAINS) tb/scan/scan_shift_tb.sv scripts/scan_shift.py scripts/scan_links.py
+	@python3 scripts/scan_links.py $(SCAN_DEF) --chains $(CHAINS) --ports --limit $(SCAN_LINK_LIMIT_UM)
 	@python3 scripts/scan_shift.py prepare --netlist $(NETLIST) --chains $(CHAINS) \
 	  --bench tb/scan/scan_shift_tb.sv --work $(SCAN_WORK)
 	@$(SIM) $(SIM_THREADS) $(SIM_GATES) $(SIM_LIST) $(SCAN_WORK)/files.f $(SIM_TOP) scan_shift_tb \
@@ -33,13 +39,15 @@ SCAN_TOP_LAYOUT      := $(BUILD)/bpf_array
 SCAN_TOP_STAGES       = $(wildcard $(addprefix $(SCAN_TOP_LAYOUT)/,5_2_route.v 4_cts.v 3_place.v))
 SCAN_TOP_NETLIST     ?= $(firstword $(wildcard $(SCAN_TOP_LAYOUT)/6_final.v) \
                           $(if $(SCAN_TOP_STAGES),$(shell ls -t $(SCAN_TOP_STAGES) | head -1)))
+SCAN_TOP_DEF         ?= $(patsubst %.v,%.def,$(SCAN_TOP_NETLIST))
 SCAN_TOP_CHAINS      ?= $(SCAN_TOP_LAYOUT)/scan_chains.txt
 SCAN_TILE_NETLIST    ?= $(TILE_LAYOUT)/views/bpf_tile.v
 SCAN_TILE_CHAINS     ?= $(TILE_LAYOUT)/scan_chains.txt
 SCAN_ARRAY_WORK      := $(BUILD)/scripts/scan_array
 SCAN_ARRAY_ARGS       = --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --clocks clk pclk
 
-scan-array: tb/scan/scan_array_tb.sv tb/scan/scan_shift_driver.sv scripts/scan_shift.py
+scan-array: tb/scan/scan_array_tb.sv tb/scan/scan_shift_driver.sv scripts/scan_shift.py scripts/scan_links.py
+	@python3 scripts/scan_links.py "$(SCAN_TOP_DEF)" --chains $(SCAN_TOP_CHAINS) --ports --limit $(SCAN_LINK_LIMIT_UM)
 	@python3 scripts/scan_shift.py prepare $(SCAN_ARRAY_ARGS) --netlist "$(SCAN_TOP_NETLIST)" \
 	  --tile-netlist $(SCAN_TILE_NETLIST) --bench tb/scan/scan_array_tb.sv --work $(SCAN_ARRAY_WORK)
 	@/usr/bin/time -v -o $(SCAN_ARRAY_WORK)/time.txt \

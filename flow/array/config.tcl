@@ -127,6 +127,14 @@ set scan_out_buffer   BUFx2_ASAP7_75t_R
 set scan_port_buffer  BUFx2_ASAP7_75t_R
 set scan_port_offset  3.0
 
+# A chain to a far region takes a flop of the nearer ones about every
+# scan_stone_step um on its way out and back, and walks its own region in
+# strips scan_strip um wide. Bands across the whole spine left links of up
+# to 480 um where a band held no flop between the left end and the row
+# crossing (release 1.4).
+set scan_stone_step   30.0
+set scan_strip        3.0
+
 # scan_en buffer and fanout of each tree level, from the flops up
 set scan_en_levels    {BUFx4_ASAP7_75t_R 24 BUFx8_ASAP7_75t_R 6}
 

@@ -128,8 +128,9 @@ if {[llength $unplanned] > 0} {
   error "scan flops on clocks without chains: $unplanned"
 }
 
-# A chain that would end on a synchronizer's first stage takes its last
-# other flop to the end instead.
+# Chains by region, from the pins of each chain. A chain that would end on
+# a synchronizer's first stage takes its last other flop to the end
+# instead.
 set chains {}
 dict for {clock ports} $scan_chain_ports {
   set flops [dict get $flops_by_clock $clock]
@@ -137,7 +138,19 @@ dict for {clock ports} $scan_chain_ports {
   if {$length > $chain_max} {
     error "clock $clock needs chains of $length flops, over $chain_max"
   }
-  foreach port $ports order [scan_bands $flops [llength $ports]] {
+  set starts {}
+  set ends {}
+  foreach port $ports {
+    set in_box  [[lindex [[$block findBTerm "scan_in\[$port\]"] getBPins] 0] getBBox]
+    set out_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+    lappend starts [list $core_lx [expr {[$in_box yCenter] / double($dbu)}]]
+    lappend ends   [list $core_lx [expr {[$out_box yCenter] / double($dbu)}]]
+  }
+  set orders [scan_region_chains $flops $starts $ends $scan_stone_step $scan_strip]
+  foreach port $ports order $orders {
+    if {[llength $order] > $chain_max} {
+      error "chain $port holds [llength $order] flops, over $chain_max"
+    }
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       if {![string match $sync_first_stage [[lindex $order $index 0] getName]]} { break }
     }
@@ -158,13 +171,13 @@ foreach {port clock flops} $chains {
 
 set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set report [open $report_dir/3_2_scan_stitch.rpt w]
-puts $report [format "%-6s %-8s %7s %10s  %s" chain clock flops wire_um last_flop]
+puts $report [format "%-6s %-8s %7s %10s %10s  %s" chain clock flops wire_um longest_um last_flop]
 foreach {port clock flops} $chains {
   set pin_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
   set in_box  [[lindex [[$block findBTerm "scan_in\[$port\]"] getBPins] 0] getBBox]
   set start [list $core_lx [expr {[$in_box yCenter] / double($dbu)}]]
-  set wire [scan_stitch $block $port $flops $buffer_master [list [$core xMin] [$pin_box yCenter]] $start]
-  puts $report [format "%-6d %-8s %7d %10.1f  %s" $port $clock [llength $flops] $wire \
+  lassign [scan_stitch $block $port $flops $buffer_master [list [$core xMin] [$pin_box yCenter]] $start] wire longest
+  puts $report [format "%-6d %-8s %7d %10.1f %10.1f  %s" $port $clock [llength $flops] $wire $longest \
     [[lindex $flops end 0] getName]]
 }
 close $report

@@ -93,27 +93,130 @@ proc scan_flops_by_clock {block} {
 }
 
 # ----------------------------------------------------------------------
-# Order by location
+# Order by region
 # ----------------------------------------------------------------------
 
-# Splits the flops of one clock into count bands, south to north. Each
-# chain runs east through every other flop of its band and back west
-# through the rest, so it starts and ends at the west end of its band.
-proc scan_bands {flops count} {
-  set flops [lsort -real -index 2 $flops]
-  set size [llength $flops]
+proc scan_distance {a b} {
+  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+# Orders the flops {inst x y} of one clock into one chain a port. The
+# flops are cut by their distance along x from the ports into one region a
+# chain, of equal counts. Each chain runs out from its scan_in to the far
+# end of its region and back to its scan_out as two strands, which step
+# along x in strips of the given width. In its own region a strand takes
+# half the flops of each strip, the out strand the lower half, walked
+# across the strip from the end nearer its last flop. On the way to its
+# region a strand takes one flop of a strip wherever it has gone step um
+# since its last one, the flop nearest its own height. Where a strip holds
+# fewer flops than strands want them, the strand furthest behind chooses
+# first, so that across the sparse stretches of the spine every strand
+# keeps finding flops. Starts and ends are the {x y} of each chain's
+# scan_in and scan_out.
+proc scan_region_chains {flops starts ends step strip} {
+  set count  [llength $starts]
+  set port_x [lindex $starts 0 0]
+  set sorted [lmap flop $flops { list [expr {abs([lindex $flop 1] - $port_x)}] $flop }]
+  set sorted [lsort -real -index 0 $sorted]
+  set size   [llength $sorted]
+
+  # Strips as {region distance flop}, and the last strip of each region
+  set strips {}
+  set last {}
+  for {set index 0} {$index < $count} {incr index} {
+    foreach entry [lrange $sorted [expr {$index * $size / $count}] [expr {($index + 1) * $size / $count - 1}]] {
+      lassign $entry distance flop
+      set key [expr {int($distance / $strip)}]
+      dict lappend strips $key [list $index $distance $flop]
+    }
+    lappend last $key
+  }
+
+  # Strands as {chain here flops}, out and back of each chain in turn
+  set strands {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend strands [list $index [concat {{}} [lindex $starts $index]] {}]
+    lappend strands [list $index [concat {{}} [lindex $ends $index]] {}]
+  }
+
+  foreach key [lsort -integer [dict keys $strips]] {
+    set edge [expr {($key + 1) * $strip}]
+    set members [dict get $strips $key]
+    set order {}
+    set position 0
+    foreach strand $strands {
+      lassign $strand chain here
+      if {[lindex $last $chain] >= $key} {
+        lappend order [list [expr {abs([lindex $here 1] - $port_x)}] $position]
+      }
+      incr position
+    }
+    set order [lsort -real -index 0 $order]
+
+    # One flop each for the strands on their way, and in a strip of fewer
+    # flops than strands want them, for the strands of its own regions too
+    set wanting {}
+    set regions {}
+    foreach member $members { dict set regions [lindex $member 0] 1 }
+    foreach entry $order {
+      set position [lindex $entry 1]
+      set chain [lindex $strands $position 0]
+      set first [expr {$chain == 0 ? 0 : [lindex $last [expr {$chain - 1}]] + 1}]
+      if {$key < $first && $edge - [lindex $entry 0] >= $step} {
+        lappend wanting [list $position 0]
+      } elseif {$key >= $first && [dict exists $regions $chain]} {
+        lappend wanting [list $position 1]
+      }
+    }
+    set sparse [expr {[llength $members] < [llength $wanting]}]
+    set taken {}
+    foreach entry $wanting {
+      lassign $entry position home
+      if {$home && !$sparse} { continue }
+      lassign [lindex $strands $position] chain here chosen
+      set best {}
+      foreach member $members {
+        lassign $member region distance flop
+        if {[dict exists $taken $flop] || ($home && $region != $chain)} { continue }
+        set cost [expr {$home ? [scan_distance $here $flop] : abs([lindex $flop 2] - [lindex $here 2])}]
+        if {$best == {} || $cost < [lindex $best 0]} { set best [list $cost $flop] }
+      }
+      if {$best == {}} { continue }
+      set flop [lindex $best 1]
+      dict set taken $flop 1
+      lset strands $position [list $chain $flop [concat $chosen [list $flop]]]
+    }
+
+    # The rest to the strands of their own region
+    set home {}
+    foreach member $members {
+      lassign $member region distance flop
+      if {![dict exists $taken $flop]} { dict lappend home $region $flop }
+    }
+    dict for {region list} $home {
+      set list  [lsort -real -index 2 $list]
+      set half  [expr {[llength $list] / 2}]
+      set out   [expr {2 * $region}]
+      set back  [expr {$out + 1}]
+      if {[llength $list] % 2} {
+        set behind_out  [expr {abs([lindex $strands $out 1 1] - $port_x)}]
+        set behind_back [expr {abs([lindex $strands $back 1 1] - $port_x)}]
+        if {$behind_out <= $behind_back} { incr half }
+      }
+      foreach position [list $out $back] part [list [lrange $list 0 [expr {$half - 1}]] [lrange $list $half end]] {
+        if {$part == {}} { continue }
+        lassign [lindex $strands $position] chain here chosen
+        if {[scan_distance $here [lindex $part end]] < [scan_distance $here [lindex $part 0]]} {
+          set part [lreverse $part]
+        }
+        lset strands $position [list $chain [lindex $part end] [concat $chosen $part]]
+      }
+    }
+  }
+
   set chains {}
   for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * $size / $count}]
-    set last  [expr {($index + 1) * $size / $count - 1}]
-    set band [lsort -real -index 1 [lrange $flops $first $last]]
-    set out  {}
-    set back {}
-    foreach {east west} $band {
-      lappend out $east
-      if {[llength $west]} { lappend back $west }
-    }
-    lappend chains [concat $out [lreverse $back]]
+    lappend chains [concat [lindex $strands [expr {2 * $index}] 2] [lreverse [lindex $strands [expr {2 * $index + 1}] 2]]]
   }
   return $chains
 }
@@ -172,10 +275,11 @@ proc scan_port_net {block name} {
 
 # Joins flops {inst x y} from scan_in[port] to scan_out[port], with a
 # buffer placed at {x y} in dbu driving the output. Returns the chain's
-# Manhattan length in um, from the given start point.
+# Manhattan length in um from the given start point, and its longest link.
 proc scan_stitch {block port flops buffer_master buffer_at start} {
   set previous [scan_port_net $block "scan_in\[$port\]"]
   set wire 0.0
+  set longest 0.0
   lassign $start last_x last_y
   foreach flop $flops {
     lassign $flop inst x y
@@ -185,7 +289,9 @@ proc scan_stitch {block port flops buffer_master buffer_at start} {
       set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
       [$inst findITerm QN] connect $previous
     }
-    set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
+    set link [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set wire [expr {$wire + $link}]
+    set longest [expr {max($longest, $link)}]
     set last_x $x
     set last_y $y
   }
@@ -196,7 +302,7 @@ proc scan_stitch {block port flops buffer_master buffer_at start} {
   [$buffer findITerm Y] connect $port_net
   $buffer setLocation {*}$buffer_at
   $buffer setPlacementStatus PLACED
-  return $wire
+  return [list $wire $longest]
 }
 
 proc scan_write_chains {file design chains} {
