@@ -96,6 +96,7 @@ release-1.4        abc7a9d  top g1062    +153.2    0        +13.6   0         0 
 xtalk-terms-1      abc7a9d  tile, xt     \-        \-       \-      \-        \-     \-           xtalk_terms_1.rst
 xtalk-terms-1      abc7a9d  top, xt      \-        \-       \-      \-        \-     \-           xtalk_terms_1.rst
 scan-links-1       423df00  top, routed  +20.2     \-       +18.4   4         0      3,407.6      scan_links_1.rst
+xtalk-factor-1     abc7a9d  cells        \-        \-       \-      \-        \-     \-           xtalk_factor_1.rst
 glitch-judge-1     abc7a9d  glitch       \-        \-       \-      \-        \-     \-           glitch_judge_1.rst
 xtalk-corr-1       abc7a9d  top, x0      \-        \-       -3.3    \-        \-     \-           xtalk_correlation_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
