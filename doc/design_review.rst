@@ -413,3 +413,72 @@ below.
        couplings doubled and removed, and lists those under 0. The verdict
        of ``make xtalk`` stays the tool's, and the top stays open.
      - run xtalk-bound-2 (specification, section 7.7)
+   * - 41
+     - The test of the timer's crosstalk terms could read the wrong
+       evidence: an extraction at threshold 0 finds some coupling on nearly
+       every register D wire, and the timer takes its neighbours from the
+       routed wires, not from the extraction, so a wire's coupling alone
+       cannot clear or convict its term.
+     - high
+     - Each uncoupled wire's term is set beside the most that its
+       coupling can cause (3 x (driver and wire resistance) x coupling,
+       every coupling extracted), and the same wires are timed on a copy
+       of the database without their neighbours' wires. The terms failed
+       both, so the project's own crosstalk row in ``signoff/pending``
+       states it, the terms stay in ``make xtalk``'s report as figures,
+       the bound is its verdict, and the tool's crosstalk repair is not
+       used at the top (specification, section 7.7).
+     - ``make xtalk-terms`` (run xtalk-terms-1)
+   * - 42
+     - One victim cannot set a class's factor: the factor on a coupling
+       runs from about 3 to about -1 with the ratio of the slews and their
+       alignment, and one unit of it costs 95.6 ps on the worst M2 hop and
+       31.5 ps in the tile, so a doubling for setup and a removal for hold
+       neither bound every net nor name the nets that miss.
+     - high
+     - A table of the factor against the slew ratio, for the driver and
+       receiver kinds of each class, from circuit simulation with every
+       coupling of the victim driven and the worst alignment; each
+       coupling is grounded at the factor of its victim's class and the
+       two nets' slews, opposite for late edges and the same way for early
+       ones, and at 3 or -1 outside the table (specification, section
+       7.7).
+     - ``make xtalk-factor`` (run xtalk-factor-1) and ``make
+       xtalk-bound-record``
+   * - 43
+     - The clock bound credited crosstalk that does not cancel: setup
+       compares edges a period apart whose neighbours switch differently
+       from cycle to cycle, yet the timer's reconvergence credit removed
+       the crosstalk of the clock's common part, which a doubling moved by
+       43.0 ps at the top and 12.5 ps in the tile.
+     - high
+     - For setup the common part is credited at its delay without
+       coupling, and its crosstalk counts at the opposite factor at launch
+       and the same-way factor at capture; hold keeps the whole credit,
+       with early edges at the same-way factor and late ones at the
+       opposite factor. A clock net's coupling stays at 1 only where the
+       aggressor's window, widened by both slews, cannot meet its rising
+       edge (specification, section 7.7).
+     - ``make xtalk-bound-record`` at both levels, beside the doubling
+   * - 44
+     - The spine's track budget was stale and shared by nobody: release
+       1.4's worst cut holds 2,212 wires, 108 below the ceiling of 2,320,
+       and the same tracks must carry the glitch and clock mends, the
+       ``cfg_wdata`` spacing and any spacing of the hops.
+     - medium
+     - The budget is read again after the regression is traced, and given
+       out in order: the glitch and clock mends, then ``cfg_wdata``, then
+       the hops by measured delta; each trial gives its worst cut at
+       global route, at most 2,320 wires.
+     - ``make spine-cuts`` in each trial
+   * - 45
+     - The order repeated trials and simulations: the hold gap of 13.2 ps
+       on ``in_length[7]`` between sign-off and the flow was to be traced
+       after the input fixes that depend on it, and victims were to be
+       simulated on nets that the fixes then change.
+     - medium
+     - The terms test, the correlation and the regression come first,
+       with the factor table (which needs only the cells) beside them;
+       then the mends and fixes; then the named victims on the fixed
+       layout and the bound.
+     - run xtalk-corr-1 before the first input trial (ingress-trial-1)

@@ -550,8 +550,10 @@ parasitics extracted with their couplings kept by pairs (couplings under
 0.1 fF grounded). The flat reading has both levels' netlists and coupled
 parasitics but no layout, so the timer estimates the neighbours there.
 ``make xtalk`` runs every reading at both grades, in both modes, at SS for
-setup and FF for hold, and fails on a class under 0 with crosstalk and on
-parasitics without couplings.
+setup and FF for hold, and gives them as figures. Its verdict is the bound
+at each coupling's own factor below (the check of record), and it also
+fails on parasitics without couplings and on a reading that gives no
+report.
 
 The target of every class is a slack of at least 0 with crosstalk, at both
 grades, in both modes, at each level and flat. The port budgets of
@@ -651,9 +653,113 @@ layouts (run xtalk-budget-1):
   and 5.4 ps on average in the tile (10,140 wires); they add nothing at
   FF. A wire without coupling cannot be slowed by a neighbour, so every
   class of the top reads about 50 ps worse with the terms than crosstalk
-  on its wires makes it. The tool's help does not say what the term
-  stands for. The verdict of ``make xtalk`` stays the terms', and the
-  bound names what is certainly open.
+  on its wires makes it.
+
+The terms were then judged against what coupling can cause (run
+xtalk-terms-1, ``make xtalk-terms``). On release 1.4's layouts the top's
+3,402 last wires into registers and tiles that couple to nothing in the
+extraction with pairs gain 51.2 ps on average. With every coupling
+extracted (threshold 0), their coupling can push them by 4.9 ps on average
+(3 x (driver and wire resistance) x coupling); 3,400 of them exceed that
+limit, by 46.4 ps on average, and the 102 that couple to nothing at all
+gain 47.7 ps. With every other net's routed wires and guides removed from
+a copy of the database, the terms move by -2.2 to +2.0 ps at the top and
+not at all in the tile. The term follows the level (an offset of about 48
+ps at the top and 5 ps in the tile on every last wire) and the wire's
+share of its net's capacitance (about 20 ps more at the top on wires that
+are nearly all of their net), and neither the neighbours nor their timing
+windows. It is therefore an error of the timer's model and not crosstalk,
+at both levels, so the terms' readings are figures, the bound below is the
+verdict, and the layout tool's crosstalk repair is not used at the top.
+
+Check of record
+~~~~~~~~~~~~~~~
+
+The check of record is the open timer on sign-off's extraction with each
+coupling grounded at a factor of its own (``make xtalk-bound-record``,
+``scripts/spef_coupling.py --windows``). The factor of a victim net is the
+multiplier k on its coupling for which the net, with k times its coupling
+grounded and its neighbours quiet, has the delay that it has from its
+driver's input to its receiver's input with every neighbour switching.
+Setup takes the neighbours switching against the victim at SS, aligned for
+the largest delay, and hold takes them switching the same way at FF,
+aligned for the smallest. The factor depends on the victim's class and on
+the ratio of the neighbour's slew to the victim's, both at the driver pin
+from 10 to 90%, and is taken from a table built by circuit simulation of
+each class's driver, wire and receiver with the kit's transistor models
+(``make xtalk-factor``, ``scripts/xtalk_factor.tsv``, run xtalk-factor-1).
+Two equal wires with an equal, aligned opposite edge must give 2, which the
+simulation checks first (1.994 on average over both edges). The classes
+are given in the table below with their typical wire in release 1.4's
+layout.
+
+================ ========================== ======== =======
+Class            Driver to receiver         Length   Coupled
+================ ========================== ======== =======
+top_hop_m2       BUFx12f to BUFx12f         115.8 um 0.62
+top_hop_m4       BUFx12f to BUFx12f         117.9 um 0.67
+top_hop_m6       BUFx12f to BUFx12f         121.0 um 0.67
+top_tile_in      BUFx12f to tile BUFx2      118.9 um 0.66
+top_reg_d        HB1xp67 to SDFHx1 D        30.7 um  0.71
+top_clock        BUFx12f to 8 SDFHx1 CLK    42.3 um  0.28
+tile_reg_d       INVx1 to SDFHx1 D          17.0 um  0.61
+tile_clock       BUFx6f_L to 24 SDFHx1 CLK  39.2 um  0.26
+================ ========================== ======== =======
+
+The factors by slew ratio are given in the table below. A dash is a ratio
+that the class does not reach.
+
+================ ====== ====== ====== ====== ====== ====== ====== ====== ======
+Class, check     0.25   0.35   0.5    0.71   1      1.41   2      2.83   4
+================ ====== ====== ====== ====== ====== ====== ====== ====== ======
+top_hop_m2, SS   \-     2.56   2.50   2.42   2.36   2.30   2.19   2.06   1.93
+top_hop_m4, SS   \-     2.77   2.65   2.50   2.33   2.18   2.00   1.83   1.59
+top_hop_m6, SS   \-     2.75   2.57   2.44   2.27   2.10   1.88   1.66   1.44
+top_tile_in, SS  \-     2.82   2.72   2.58   2.44   2.32   2.10   1.89   1.64
+top_reg_d, SS    \-     \-     3.05   2.72   2.46   2.20   1.80   1.42   1.18
+top_clock, SS    \-     \-     2.37   2.24   2.14   2.01   1.85   1.67   1.49
+tile_reg_d, SS   \-     \-     2.89   2.75   2.56   2.33   1.98   1.65   1.41
+tile_clock, SS   2.38   2.35   2.28   2.19   2.07   1.95   1.80   1.65   1.49
+top_hop_m2, FF   \-     \-     0.02   0.03   0.03   0.04   0.05   0.06   0.07
+top_hop_m4, FF   \-     0.01   0.01   0.01   0.02   0.03   0.04   0.06   0.09
+top_hop_m6, FF   \-     -0.01  0.00   0.01   0.03   0.04   0.06   0.09   0.12
+top_tile_in, FF  \-     \-     -0.00  0.01   0.01   0.02   0.03   0.05   0.07
+top_reg_d, FF    -0.51  -0.42  -0.32  -0.21  -0.11  0.01   0.14   0.24   0.33
+top_clock, FF    \-     \-     -0.12  -0.07  -0.03  0.04   0.12   0.20   0.32
+tile_reg_d, FF   \-     -0.79  -0.62  -0.47  -0.36  -0.21  -0.06  0.10   0.26
+tile_clock, FF   -0.13  -0.10  -0.08  -0.04  -0.01  0.07   0.16   0.26   0.38
+================ ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+Each coupling is grounded on each side at that side's factor, from the
+victim's class and the two nets' slews in the timer at the corner of the
+reading: opposite for late edges, the same way for early ones. Every
+class's factor falls with the ratio against the victim and rises with it
+the same way, so a ratio above the table's range takes the value at its
+end, and one below takes 3 (opposite) or -1 (same way). A net that the
+level's timer does not assign to a class (hops by their main layer, wires
+into a tile, clock nets of the tree, every other net as a register D wire)
+also takes 3 or -1, and a net with no arrival in the mode is held by its
+case analysis (``scan_en`` and its fanout) and counts as quiet, at 1. A
+node whose grounded capacitance would fall below 0 is held at 0. At the
+top the coupling to the tiles' own metal under its wires, which sign-off's
+extraction leaves out, is added on the late copy at 3.
+
+Clock trees are read so that crosstalk on their common part earns no
+reconvergence credit for setup, since launch and capture are a period
+apart and the trunks' neighbours switch differently from cycle to cycle.
+Setup at SS reads late edges (launch clock and data) on the opposite copy
+and early ones (capture clock) on the same-way copy, with the timer's own
+credit off, and each path gets back the credit of the last tree pin that
+its launch and capture clocks share, read without crosstalk on sign-off's
+file as it stands (late less early arrival there). Hold at FF, on one
+edge, keeps the timer's whole credit, with early edges on the same-way
+copy and late ones on the opposite copy. A clock net keeps a coupling at 1
+only where the aggressor's switching window (earliest to latest arrival at
+the corner, widened by both slews, in any cycle) cannot meet the net's
+rising edge, and couplings between two clock nets count as the same way.
+The check passes at a level when setup and hold are at least 0 at both
+grades in both modes, and at the top when every hop also stays within 250
+ps. Flat timing under the check of record is not yet read.
 
 7.8 Spine tracks
 ----------------
@@ -739,6 +845,36 @@ from 54 in the tile and 139 at the top on release 1.3 (some of the top's
 counted in two classes) to 4 and 71 (run xtalk-trial-8). Three times the
 spacing took more from the hops' crosstalk than it gave (run
 xtalk-trial-6).
+
+The screen ignores the holding driver, so every net over the threshold is
+then judged by circuit simulation (``make glitch``). The net's extracted RC
+is simulated with the kit's SS transistor models at 0.63 V and 100 C, with
+every coupling capacitance taken to its aggressor's node and couplings to
+supply and tie nets grounded. The holding driver is simulated as its whole
+cell in every input state that holds its output, and every receiving cell
+whole, with its other inputs low. All aggressors switch the same way at
+once, each at the steepest slope that the open timer gives its pins at FF
+(0.8 x 0.77 V over its slew), up to the SS supply. The peak at each
+receiver's input, above a held low level or below a held high level, must
+stay within the receiver's NML or NMH of the table above, and a receiver
+outside the table is held to the smallest margins (147 and 227 mV). The
+driver holds weakest at SS and the FF edges are the fastest, so the
+judgement bounds the glitch. ``make glitch`` fails on a net that fails
+the judgement, and on a screen or simulation that cannot run.
+
+On release 1.4's layout the tile's 4 nets and 52 of the top's 55 nets over
+the screen pass (run glitch-judge-1). The three that fail are given in the
+table below with their mends, all held high, where the p-channel hold is
+weakest.
+
+===================== ============== ========= ============== ================================
+Net                   Class          Driver    Peak / NMH mV  Mend
+===================== ============== ========= ============== ================================
+``clknet_9_0__f_clk`` clock          BUFx12f   253.8 / 248    shield or space the trunk beside
+                                                              ``net29360`` (194.5 mV)
+``net31374``          ``scan_en``    BUFx3     271.6 / 248    BUFx5 (226.3 mV) or BUFx6f
+``net34702``          ``scan_en``    BUFx3     246.6 / 242    BUFx4 (206.4 mV)
+===================== ============== ========= ============== ================================
 
 7.11 Scan links
 ---------------

@@ -21,7 +21,9 @@ xtalk-budget-1 the flat worst with them on release 1.3. A row whose stage
 ends in ``bd`` gives the worst slack in the open timer with every coupling
 of sign-off's extraction doubled for setup at SS and removed for hold at
 FF (``make xtalk-bound``), at ``g1200``; trial-10's is the flow's own
-reading of the same bound.
+reading of the same bound. A row whose stage ends in ``rec`` gives the
+check of record at ``g1200``, each coupling at its own factor with the
+clock bound (``make xtalk-bound-record``).
 
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================
 Run                Commit   Stage        WNS ps    TNS ps   Hold ps Overflow  DRC    Area um2     Record
@@ -97,6 +99,8 @@ xtalk-terms-1      abc7a9d  tile, xt     \-        \-       \-      \-        \-
 xtalk-terms-1      abc7a9d  top, xt      \-        \-       \-      \-        \-     \-           xtalk_terms_1.rst
 scan-links-1       423df00  top, routed  +20.2     \-       +18.4   4         0      3,407.6      scan_links_1.rst
 xtalk-factor-1     abc7a9d  cells        \-        \-       \-      \-        \-     \-           xtalk_factor_1.rst
+xtalk-record-1     abc7a9d  tile, rec    -38.1     \-       -11.8   \-        \-     \-           xtalk_record_1.rst
+xtalk-record-1     abc7a9d  top, rec     -112.5    \-       -11.0   \-        \-     \-           xtalk_record_1.rst
 glitch-judge-1     abc7a9d  glitch       \-        \-       \-      \-        \-     \-           glitch_judge_1.rst
 xtalk-corr-1       abc7a9d  top, x0      \-        \-       -3.3    \-        \-     \-           xtalk_correlation_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================

@@ -275,6 +275,9 @@ def main():
     parser.add_argument("--spef-out", help="copy of --spef-base with each net's added capacitance spread over its nodes")
     parser.add_argument("--spef-base", help="SPEF copied by --spef-out (default --spef)")
     parser.add_argument("--list", type=int, default=20, help="nets listed in the summary")
+    parser.add_argument("--coupling-factor", type=float, default=2.0,
+                        help="factor on the coupling to the tile's signal metal (2 for a neighbour of equal edge "
+                             "switching the other way)")
     args = parser.parse_args()
 
     widths = read_tech_widths(args.tech_lef)
@@ -437,9 +440,9 @@ def main():
         net = spef[name]
         coupled = row["plane below"] + row["plane above"] + row["beside signal"]
         grounded = row["beside supply"]
-        # Each coupling counts twice against a neighbour switching the
+        # Each coupling counts at the factor of a neighbour switching the
         # other way, and the supply's share once.
-        effective = 2 * coupled + grounded
+        effective = args.coupling_factor * coupled + grounded
         driver = net["driver"]
         if driver is None:
             fail(f"{name} has no driver in {args.spef}")

@@ -105,15 +105,18 @@ $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff, \
 # Whole analysis
 # ----------------------------------------------------------------------
 
-# Every reading runs, and the summary fails on a class that misses with
-# crosstalk, on a reading that gave no report, and on parasitics without
-# couplings.
+# Every reading runs. The timer's terms are an error of its model
+# (specification, section 7.7), so their misses are given as figures, and
+# the summary fails on the bound at each coupling's factor, on a reading
+# that gave no report, and on parasitics without couplings.
 xtalk: $(if $(filter $(XTALK_BUILD)/%,$(XTALK_TILE_SPEF) $(XTALK_ARRAY_SPEF)),xtalk-extract)
 	@rm -f $(XTALK_BUILD)/xtalk.rpt
 	@$(MAKE) --no-print-directory -k -j $(XTALK_JOBS) $(XTALK_LEVEL_RUNS) $(XTALK_FLAT_RUNS) \
 	  XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) XTALK_ARRAY_SPEF=$(XTALK_ARRAY_SPEF) || true
+	@$(MAKE) --no-print-directory -k -j $(XTALK_JOBS) xtalk-bound-record || true
 	@python3 scripts/xtalk_summary.py --build $(XTALK_BUILD) --grades $(GRADES) \
-	  --tile-spef $(XTALK_TILE_SPEF) --array-spef $(XTALK_ARRAY_SPEF) --report $(XTALK_BUILD)/xtalk.rpt
+	  --tile-spef $(XTALK_TILE_SPEF) --array-spef $(XTALK_ARRAY_SPEF) --bound $(BOUND_BUILD) \
+	  --report $(XTALK_BUILD)/xtalk.rpt
 
 # ----------------------------------------------------------------------
 # The crosstalk terms on wires without coupling

@@ -62,7 +62,9 @@ $(foreach level,array tile,$(eval $(call xtalk_copy,$(level))))
 # Sign-off's extraction leaves the tiles out (the top's wires over them
 # extract the same with the tile's obstructions taken away), so their
 # coupling to the tile's metal is bounded here from the geometry and the
-# rules, and x2t adds it to the doubled copy.
+# rules, and x2t adds it to the doubled copy. The tile's views are read as
+# they are and are no prerequisites, so that the bound never starts a
+# layout run.
 BOUND_TOP_DEF     ?= $(BOUND_SIGNOFF)/bpf_array-$(LAYOUT_GRADE)/layout/final.def
 BOUND_TILE_DEF    ?= $(BOUND_SIGNOFF)/bpf_tile-$(LAYOUT_GRADE)/layout/final.def
 BOUND_TILE_LEF    ?= $(BOUND_VIEWS)/bpf_tile.lef
@@ -75,9 +77,10 @@ BOUND_DRIVER_LIBS ?= $(foreach vt,R L SL,\
                        $(BOUND_KIT_LIBS)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
                        $(BOUND_KIT_LIBS)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz) $(BOUND_TILE_LIB_ss)
 
-$(BOUND_BUILD)/over_tile.txt $(BOUND_BUILD)/bpf_array_x2t.spef &: $(BOUND_TOP_DEF) $(BOUND_TILE_DEF) $(BOUND_TILE_LEF) \
+$(BOUND_BUILD)/over_tile.txt $(BOUND_BUILD)/bpf_array_x2t.spef &: $(BOUND_TOP_DEF) $(BOUND_TILE_DEF) \
     $(BOUND_BUILD)/bpf_array_x2.spef scripts/over_tile_coupling.py
 	@mkdir -p $(BOUND_BUILD)
+	@test -f $(BOUND_TILE_LEF) || { echo "xtalk bound: no tile view $(BOUND_TILE_LEF)"; exit 1; }
 	python3 scripts/over_tile_coupling.py --def $(BOUND_TOP_DEF) --tile-def $(BOUND_TILE_DEF) \
 	  --tile-lef $(BOUND_TILE_LEF) --tech-lef $(BOUND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  --rules $(BOUND_PLATFORM)/rcx_patterns.rules --spef $(BOUND_ARRAY_SPEF) --liberty $(BOUND_DRIVER_LIBS) \
@@ -100,20 +103,88 @@ $(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_$(5)/paths.tsv: $(call xtalk_spef,$(1),$(5)) 
 	@export FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 CLK_PERIOD_PS=$(PERIOD_$(2)) \
 	  BOUND_LEVEL=$(1) BOUND_MODE=$(3) BOUND_CORNER=$(4) BOUND_ODB=$(BOUND_ODB_$(1)) \
 	  BOUND_SPEF=$(call xtalk_spef,$(1),$(5)) BOUND_TILE_LIB=$(BOUND_TILE_LIB_$(4)) BOUND_LIB_DIR=$(BOUND_LIBS_$(1)) \
-	  BOUND_OUT=$$(@D); \
+	  BOUND_OUT=$$(@D) $(if $(filter x1,$(5)),BOUND_WINDOWS=$$(@D)/windows.tsv); \
 	  /usr/bin/time -f "%e s, %M kB" -o $$(@D)/time.txt \
 	  openroad -threads $(BOUND_THREADS) -no_init -no_splash -exit scripts/xtalk_bound.tcl > $$(@D)/run.log 2>&1 \
 	  || { grep -v STA-1212 $$(@D)/run.log | tail -20; rm -f $$@; exit 1; }
 	@tail -1 $$(@D)/run.log; cat $$(@D)/time.txt
 endef
 
+# ----------------------------------------------------------------------
+# The check of record: each coupling at its own factor
+# ----------------------------------------------------------------------
+
+# Each coupling is grounded at the factor that the table of circuit
+# simulations gives for its victim's class and the ratio of the two nets'
+# slews: opposite for late edges, the same way for early ones. A clock
+# net keeps a coupling at 1 where the aggressor's window cannot meet its
+# rising edge. The x1 runs give each net's class, slew and window.
+BOUND_FACTORS := scripts/xtalk_factor.tsv
+BOUND_CLASSES_array ?= clock=top_clock,hop_M2=top_hop_m2,hop_M4=top_hop_m4,hop_M6=top_hop_m6,hop_-=top_hop_m4,tile_in=top_tile_in,data=top_reg_d,port_in=top_reg_d
+BOUND_CLASSES_tile  ?= clock=tile_clock,data=tile_reg_d,port_in=tile_reg_d
+
+# pair_copy LEVEL GRADE MODE CORNER SENSE
+define pair_copy
+$(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_$(5).spef: $(BOUND_SPEF_$(1)) $(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_x1/paths.tsv \
+    scripts/spef_coupling.py scripts/xtalk_factor.py $(BOUND_FACTORS)
+	python3 scripts/spef_coupling.py --ground 1 --windows $(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_x1/windows.tsv \
+	  --sense $(5) --table $(BOUND_FACTORS) --classes $(BOUND_CLASSES_$(1)) $$< $$@ > $$@.txt || { cat $$@.txt; exit 1; }
+	@cat $$@.txt
+endef
+
+# The tiles' metal under the top's wires is counted on the late copy at
+# 3, the factor of an aggressor outside the table.
+define tile_metal_copy
+$(BOUND_BUILD)/array/$(1)/func_ss_oppositet.spef: $(BOUND_BUILD)/array/$(1)/func_ss_opposite.spef $(BOUND_TOP_DEF) \
+    $(BOUND_TILE_DEF) scripts/over_tile_coupling.py
+	@test -f $(BOUND_TILE_LEF) || { echo "xtalk bound: no tile view $(BOUND_TILE_LEF)"; exit 1; }
+	python3 scripts/over_tile_coupling.py --def $(BOUND_TOP_DEF) --tile-def $(BOUND_TILE_DEF) \
+	  --tile-lef $(BOUND_TILE_LEF) --tech-lef $(BOUND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  --rules $(BOUND_PLATFORM)/rcx_patterns.rules --spef $(BOUND_ARRAY_SPEF) --liberty $(BOUND_DRIVER_LIBS) \
+	  --coupling-factor 3 --spef-base $$< --spef-out $$@ > $$@.txt || { cat $$@.txt; exit 1; }
+endef
+
+# record_run LEVEL GRADE MODE CORNER: setup at SS reads late edges on the
+# opposite copy and early ones on the same-way copy, with the
+# reconvergence credit read on sign-off's file as it is; hold at FF reads
+# early edges on the same-way copy and late ones on the opposite copy,
+# with the timer's own credit.
+record_late = $(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_opposite$(if $(filter array_ss,$(1)_$(4)),t).spef
+
+define record_run
+$(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_record/paths.tsv: $(call record_late,$(1),$(2),$(3),$(4)) \
+    $(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_same.spef scripts/xtalk_bound.tcl
+	@mkdir -p $$(@D)
+	@echo "xtalk bound: $(1), grade $(2), $(3) at $(4), each coupling at its factor"
+	@export FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 CLK_PERIOD_PS=$(PERIOD_$(2)) \
+	  BOUND_LEVEL=$(1) BOUND_MODE=$(3) BOUND_CORNER=$(4) BOUND_ODB=$(BOUND_ODB_$(1)) \
+	  BOUND_TILE_LIB=$(BOUND_TILE_LIB_$(4)) BOUND_LIB_DIR=$(BOUND_LIBS_$(1)) BOUND_OUT=$$(@D) \
+	  BOUND_SPEF=$(call record_late,$(1),$(2),$(3),$(4)) BOUND_SPEF_EARLY=$(BOUND_BUILD)/$(1)/$(2)/$(3)_$(4)_same.spef \
+	  $(if $(filter ss,$(4)),BOUND_SPEF_CREDIT=$(BOUND_SPEF_$(1))); \
+	  /usr/bin/time -f "%e s, %M kB" -o $$(@D)/time.txt \
+	  openroad -threads $(BOUND_THREADS) -no_init -no_splash -exit scripts/xtalk_bound.tcl > $$(@D)/run.log 2>&1 \
+	  || { grep -v STA-1212 $$(@D)/run.log | tail -20; rm -f $$@; exit 1; }
+	@tail -1 $$(@D)/run.log; cat $$(@D)/time.txt
+endef
+
+BOUND_RECORD_RUNS := func_ss func_ff shift_ff
+$(foreach level,array tile,$(foreach grade,$(GRADES),$(foreach run,$(BOUND_RECORD_RUNS),\
+  $(foreach sense,opposite same,$(eval $(call pair_copy,$(level),$(grade),$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(sense)))) \
+  $(eval $(call record_run,$(level),$(grade),$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))))
+$(foreach grade,$(GRADES),$(eval $(call tile_metal_copy,$(grade))))
+
+.PHONY: xtalk-bound-record
+xtalk-bound-record: $(foreach level,array tile,$(foreach grade,$(GRADES),$(foreach run,$(BOUND_RECORD_RUNS),\
+  $(BOUND_BUILD)/$(level)/$(grade)/$(run)_record/paths.tsv)))
+
 # Setup at SS with coupling counted once and twice, hold at FF with it
-# counted once and not at all, and on the top setup with the tile metal
-# added as well
-BOUND_RUNS_tile  := func_ss_x1 func_ss_x2 func_ff_x1 func_ff_x0 shift_ff_x1 shift_ff_x0
+# counted once and not at all, each coupling at its factor at both, and
+# on the top setup with the tile metal added as well
+BOUND_RUNS_tile  := func_ss_x1 func_ss_x2 func_ss_record func_ff_x1 func_ff_x0 func_ff_record \
+                    shift_ff_x1 shift_ff_x0 shift_ff_record
 BOUND_RUNS_array := $(BOUND_RUNS_tile) func_ss_x2t
 
-$(foreach level,array tile,$(foreach grade,$(GRADES),$(foreach run,$(BOUND_RUNS_$(level)),\
+$(foreach level,array tile,$(foreach grade,$(GRADES),$(foreach run,$(filter-out %_record,$(BOUND_RUNS_$(level))),\
   $(eval $(call xtalk_run,$(level),$(grade),$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(word 3,$(subst _, ,$(run))))))))
 
 # ----------------------------------------------------------------------

@@ -146,6 +146,15 @@ set spef         $::env(BOUND_SPEF)
 set out_dir      $::env(BOUND_OUT)
 set sdc          constraints/bpf_$level.sdc
 
+# The clock bound reads late and early edges on copies with their own
+# factors, and credits reconvergence at the delay without coupling.
+set early_spef  [expr {[info exists ::env(BOUND_SPEF_EARLY)] ? $::env(BOUND_SPEF_EARLY) : ""}]
+set credit_spef [expr {[info exists ::env(BOUND_SPEF_CREDIT)] ? $::env(BOUND_SPEF_CREDIT) : ""}]
+if {$credit_spef ne "" && ($early_spef eq "" || $corner ne "ss")} {
+  error "xtalk_bound.tcl: the reconvergence credit at the delay without coupling is a setup reading at SS\
+    with an early copy"
+}
+
 if {$level ni {array tile}} {
   error "xtalk_bound.tcl: unknown level $level"
 }
@@ -155,7 +164,7 @@ if {$corner ni {ss ff}} {
 if {$mode ni {func shift}} {
   error "xtalk_bound.tcl: unknown mode $mode"
 }
-set inputs [list $odb $spef $sdc]
+set inputs [concat [list $odb $spef $sdc] [lsearch -all -inline -not [list $early_spef $credit_spef] {}]]
 if {$level eq "array"} {
   set tile_lib $::env(BOUND_TILE_LIB)
   lappend inputs $tile_lib
@@ -206,7 +215,22 @@ if {$level eq "array"} {
   read_liberty $tile_lib
 }
 read_db $odb
-read_spef $spef
+
+proc read_parasitics {file} {
+  global early_spef
+  if {$early_spef eq ""} {
+    read_spef $file
+  } else {
+    read_spef -max $file
+    read_spef -min $early_spef
+  }
+}
+
+if {$credit_spef ne ""} {
+  read_spef $credit_spef
+} else {
+  read_parasitics $spef
+}
 
 # ----------------------------------------------------------------------
 # Constraints and analysis, as sign-off sets them
@@ -224,7 +248,111 @@ set sta_gated_clock_checks_enabled 1
 
 # The SDC's mean clock arrivals leave every net's reduced model behind,
 # so the parasitics are read again, as sign-off does.
-read_spef $spef
+if {$credit_spef ne ""} {
+  read_spef $credit_spef
+} else {
+  read_parasitics $spef
+}
+
+# ----------------------------------------------------------------------
+# Reconvergence credit without coupling
+# ----------------------------------------------------------------------
+
+# Setup compares edges a period apart, so crosstalk on the common part of
+# launch and capture does not cancel. The credit of each tree pin is read
+# here without crosstalk (late less early arrival on the uncoupled
+# copy); the paths are then timed on the late and early copies with the
+# timer's own credit off, and each path gets back the credit of the last
+# tree pin that its launch and capture clocks share.
+proc tree_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "output"} { return $other }
+  }
+  return ""
+}
+
+# The clock input of a cell: CLK where it has one, else its first input.
+# Pins are kept as objects, since a name with brackets would be searched
+# as a pattern.
+proc clock_input {cell} {
+  set first ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin lib_pin_name] in {CLK clk}} { return $pin }
+    if {$first eq ""} { set first $pin }
+  }
+  return $first
+}
+
+# Tree pins from a clock pin up to the root, nearest first
+proc tree_path {pin} {
+  global tree_paths
+  if {[dict exists $tree_paths $pin]} { return [dict get $tree_paths $pin] }
+  set path {}
+  set driver [tree_driver $pin]
+  if {$driver ne ""} {
+    set path [list $driver]
+    if {![$driver is_top_level_port]} {
+      set cell [get_cells -of_objects $driver]
+      set input [clock_input $cell]
+      if {$input ne "" && ![get_property $cell is_macro]} {
+        lappend path {*}[tree_path $input]
+      }
+    }
+  }
+  dict set tree_paths $pin $path
+  return $path
+}
+
+proc clock_pin {pin} {
+  if {[$pin is_top_level_port]} { return "" }
+  set cell [get_cells -of_objects $pin]
+  foreach other [get_pins -of_objects $cell] {
+    if {[get_property $other direction] eq "input" && [get_property $other lib_pin_name] in {CLK clk}} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc path_credit {path} {
+  global credits
+  set launch  [clock_pin [get_property $path startpoint]]
+  set capture [clock_pin [get_property $path endpoint]]
+  if {$launch eq "" || $capture eq ""} { return 0.0 }
+  set shared [tree_path $capture]
+  foreach pin [tree_path $launch] {
+    if {$pin in $shared} {
+      return [expr {[dict exists $credits $pin] ? [dict get $credits $pin] : 0.0}]
+    }
+  }
+  return 0.0
+}
+
+set tree_paths {}
+set credits    {}
+set credit_max 0.0
+if {$credit_spef ne ""} {
+  set ::sta_crpr_enabled 1
+  foreach pin [all_registers -clock_pins] {
+    foreach tree_pin [tree_path $pin] {
+      if {[dict exists $credits $tree_pin]} continue
+      set late  [get_property $tree_pin arrival_max_rise]
+      set early [get_property $tree_pin arrival_min_rise]
+      set credit [expr {[string is double -strict $late] && [string is double -strict $early] \
+                        && abs($late) < 1e8 && abs($early) < 1e8 ? $late - $early : 0.0}]
+      dict set credits $tree_pin $credit
+      set credit_max [expr {max($credit_max, $credit)}]
+    }
+  }
+  if {![dict size $credits]} {
+    error "xtalk_bound.tcl: no clock tree pin found for the reconvergence credit"
+  }
+  read_parasitics $spef
+  set ::sta_crpr_enabled 0
+}
 
 # A driver with loads and no parasitics would time as a bare pin and
 # flatter the bound, and so would a net whose parasitics miss a load.
@@ -260,17 +388,54 @@ set period [get_property [get_clocks clk] period]
 set setup  [worst_slack -max]
 set hold   [worst_slack -min]
 
-# Every endpoint that misses, with its worst path's start
+# Every endpoint that misses, with its worst path's start. With the clock
+# bound each path gets its credit back, so every path within the largest
+# credit of 0 is read, up to 20 an endpoint.
+proc path_slack {path check} {
+  global credit_spef
+  set slack [get_property $path slack]
+  if {$credit_spef ne "" && $check eq "setup"} {
+    set slack [expr {$slack + [path_credit $path]}]
+  }
+  return $slack
+}
+
 set failing {}
 set ends [open $out_dir/ends.tsv w]
 puts $ends "# check\tslack_ps\tstart\tend"
 foreach {side check} {max setup min hold} {
   set count 0
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-                  -slack_max -1e-6 -sort_by_slack] {
-    puts $ends [format "%s\t%.1f\t%s\t%s" $check [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    incr count
+  if {$credit_spef ne "" && $check eq "setup"} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 20 \
+                    -slack_max $credit_max -sort_by_slack] {
+      set end [get_full_name [get_property $path endpoint]]
+      set slack [path_slack $path $check]
+      if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
+        dict set worst $end [list $slack [get_full_name [get_property $path startpoint]]]
+      }
+    }
+    set adjusted {}
+    dict for {end found} $worst {
+      lassign $found slack start
+      lappend adjusted $slack
+      if {$slack < 0} {
+        puts $ends [format "%s\t%.1f\t%s\t%s" $check $slack $start $end]
+        incr count
+      }
+    }
+    if {[llength $adjusted]} {
+      set setup [tcl::mathfunc::min {*}$adjusted]
+    } else {
+      set setup [path_slack [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] setup]
+    }
+  } else {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max -1e-6 -sort_by_slack] {
+      puts $ends [format "%s\t%.1f\t%s\t%s" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      incr count
+    }
   }
   dict set failing $check $count
 }
@@ -299,7 +464,12 @@ if {$level eq "array"} {
 }
 
 set summary [open $out_dir/summary.tsv w]
-foreach {key value} [list level $level mode $mode corner $corner period $period spef $spef \
+set source $spef
+if {$early_spef ne ""} {
+  set source "[file tail $spef] late, [file tail $early_spef] early"
+  if {$credit_spef ne ""} { append source ", credit on [file tail $credit_spef]" }
+}
+foreach {key value} [list level $level mode $mode corner $corner period $period spef $source \
     libraries_replaced $replaced setup [format %.1f $setup] hold [format %.1f $hold] \
     setup_failing [dict get $failing setup] hold_failing [dict get $failing hold] \
     clock_mean [format %.1f $clock_mean] clock_spread [format %.1f $clock_spread] tile_spread $tile_spread] {
@@ -375,13 +545,17 @@ puts $table "# path\tcheck\tslack_ps\twire_ps\tstart\tend"
 set missing {}
 foreach {label selection} $paths {
   foreach {side check} {max setup min hold} {
-    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$selection]
+    set count [expr {$credit_spef ne "" && $check eq "setup" ? 20 : 1}]
+    set ends [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack {*}$selection]
     if {![llength $ends]} {
       lappend missing "$check on $label"
       continue
     }
     set end [lindex $ends 0]
-    puts $table [format "%s\t%s\t%.1f\t%.1f\t%s\t%s" $label $check [get_property $end slack] [wire_time $end] \
+    foreach other [lrange $ends 1 end] {
+      if {[path_slack $other $check] < [path_slack $end $check]} { set end $other }
+    }
+    puts $table [format "%s\t%s\t%.1f\t%.1f\t%s\t%s" $label $check [path_slack $end $check] [wire_time $end] \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
 }
@@ -506,6 +680,84 @@ if {$level eq "array"} {
     puts $table [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f" $layer [llength $picked] $wire $spine $skew $margin]
   }
   close $table
+}
+
+# ----------------------------------------------------------------------
+# Switching windows of every net
+# ----------------------------------------------------------------------
+
+# With BOUND_WINDOWS set, each net's driver is written with its class,
+# its slew and the earliest and latest arrival of its edges, from which
+# each coupling's factor is taken.
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e8}
+}
+
+if {[info exists ::env(BOUND_WINDOWS)] && $::env(BOUND_WINDOWS) ne ""} {
+  set classes {}
+  foreach cell [get_cells -filter "is_macro == 1" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} { dict set classes [get_full_name $net] tile_in }
+    }
+  }
+  # A hop's two nets take the layer that most of the hop runs on.
+  if {$level eq "array"} {
+    foreach row $repeaters {
+      foreach net [lrange $row 5 6] { dict set classes $net hop_[lindex $row 4] }
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    foreach tree_pin [tree_path $pin] {
+      dict set classes [get_full_name [get_nets -of_objects $tree_pin]] clock
+    }
+  }
+
+  proc window_line {name class master driver} {
+    # A clock net's window is its rising edge, the one that registers take.
+    set edges [expr {$class eq "clock" ? {rise} : {rise fall}}]
+    set slews {}
+    set earliest {}
+    set latest {}
+    foreach edge $edges {
+      foreach {list property} [list slews slew_max_$edge earliest arrival_min_$edge latest arrival_max_$edge] {
+        set value [get_property $driver $property]
+        if {[finite $value]} { lappend $list $value }
+      }
+    }
+    if {![llength $slews] || ![llength $earliest] || ![llength $latest]} {
+      return [format "%s\t%s\t%s\t-\t-\t-" $name $class $master]
+    }
+    format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $name $class $master [tcl::mathfunc::max {*}$slews] \
+      [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]
+  }
+
+  set out [open $::env(BOUND_WINDOWS) w]
+  puts $out [format "# period_ps %.1f" $period]
+  puts $out "# net\tclass\tdriver\tslew_ps\tearliest_ps\tlatest_ps"
+  set written 0
+  foreach pin [get_pins -filter "direction == output" */*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $net]
+    set class [expr {[dict exists $classes $name] ? [dict get $classes $name] : "data"}]
+    puts $out [window_line $name $class [get_property $cell ref_name] $pin]
+    incr written
+  }
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ne "input"} continue
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    set class [expr {[dict exists $classes $name] ? [dict get $classes $name] : "port_in"}]
+    puts $out [window_line $name $class port [sta::get_port_pin $port]]
+    incr written
+  }
+  close $out
+  if {!$written} {
+    error "xtalk_bound.tcl: no net written to $::env(BOUND_WINDOWS)"
+  }
 }
 
 puts [format "xtalk_bound.tcl: %s %s %s at %.0f ps, worst setup %.1f ps, hold %.1f ps, in %s" \

@@ -83,6 +83,39 @@ def flat_figures(path):
     return figures
 
 
+RECORD_RUNS = (("func", "ss", "setup"), ("func", "ff", "hold"), ("shift", "ff", "hold"))
+
+
+def read_table(path):
+    rows = []
+    for line in path.read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        rows.append(line.split("\t"))
+    return rows
+
+
+def record_figures(folder):
+    """Summary and hop margins of one run of the bound at each coupling's factor."""
+    summary = {}
+    for fields in read_table(folder / "summary.tsv"):
+        if len(fields) != 2:
+            raise ValueError(f"{folder / 'summary.tsv'}: unparsed line '{chr(9).join(fields)}'")
+        summary[fields[0]] = fields[1]
+    for key in ("setup", "hold", "setup_failing", "hold_failing", "spef"):
+        if key not in summary:
+            raise ValueError(f"{folder / 'summary.tsv'}: no {key}")
+    if " late, " not in summary["spef"]:
+        raise ValueError(f"{folder}: not read on late and early copies ({summary['spef']})")
+    layers = {}
+    if (folder / "layers.tsv").exists():
+        for fields in read_table(folder / "layers.tsv"):
+            if len(fields) != 6:
+                raise ValueError(f"{folder / 'layers.tsv'}: unparsed line '{chr(9).join(fields)}'")
+            layers[fields[0]] = float(fields[5])
+    return summary, layers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True)
@@ -90,9 +123,12 @@ def main():
     parser.add_argument("--tile-spef", required=True)
     parser.add_argument("--array-spef", required=True)
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--bound", type=Path, required=True,
+                        help="folder of make xtalk-bound, whose runs at each coupling's factor give the verdict")
     args = parser.parse_args()
 
     failures = []
+    figures = []
     lines = []
 
     # Parasitics
@@ -125,7 +161,7 @@ def main():
                     for _, _, _, _, label, without, with_, delta, end in rows:
                         lines.append(f"{grade:6} {level:6} {mode:6} {check:6} {label:22} {without:>9} {with_:>9} {delta:>8}  {end}")
                         if float(with_) < 0:
-                            failures.append(f"{grade} {level} {mode} {check} {label}: {with_} ps with crosstalk")
+                            figures.append(f"{grade} {level} {mode} {check} {label}: {with_} ps with the terms")
     lines.append("")
 
     # Flat
@@ -157,10 +193,44 @@ def main():
                     if before is None:
                         failures.append(f"{grade} flat {mode} {check} {label}: timed only with crosstalk")
                     if with_[key] < 0:
-                        failures.append(f"{grade} flat {mode} {check} {label}: {with_[key]:.1f} ps with crosstalk")
+                        figures.append(f"{grade} flat {mode} {check} {label}: {with_[key]:.1f} ps with the terms")
                 for key in without:
                     if key[1] == check and key not in with_:
                         failures.append(f"{grade} flat {mode} {check} {key[0]}: timed only without crosstalk")
+    lines.append("")
+
+    # The timer's terms exceed what coupling can cause (specification,
+    # section 7.7), so their misses are figures; the verdict is the bound's.
+    lines.append("Misses under the timer's crosstalk terms, given as figures only")
+    lines.extend(f"  {figure}" for figure in figures or ["none"])
+    lines.append("")
+
+    header = f"{'grade':6} {'level':6} {'mode':6} {'check':6} {'slack':>8} {'ends':>6}  hops by layer (margin to 250 ps)"
+    lines.append("Check of record: each coupling at its factor, slack in ps")
+    lines.append(header)
+    lines.append("-" * len(header))
+    for grade in args.grades:
+        for level in LEVELS:
+            for mode, corner, check in RECORD_RUNS:
+                folder = args.bound / level / grade / f"{mode}_{corner}_record"
+                try:
+                    summary, layers = record_figures(folder)
+                except (OSError, ValueError) as error:
+                    failures.append(f"{grade} {level} {mode} {check} at each factor: {error}")
+                    continue
+                slack = float(summary[check])
+                ends = summary[f"{check}_failing"]
+                hops = "  ".join(f"{layer} {margin:+.1f}" for layer, margin in layers.items()
+                                 if layer != "all" and check == "setup")
+                lines.append(f"{grade:6} {level:6} {mode:6} {check:6} {slack:8.1f} {ends:>6}  {hops}")
+                if slack < 0:
+                    failures.append(f"{grade} {level} {mode} {check} at each factor: {slack:.1f} ps, {ends} endpoints")
+                if level == "array" and check == "setup":
+                    if "all" not in layers:
+                        failures.append(f"{grade} top hops at each factor: no hop margins in {folder}")
+                    elif layers["all"] < 0:
+                        failures.append(f"{grade} top hops at each factor: {layers['all']:.1f} ps within 250 ps")
+    failures.append("flat at each factor: the check of record is not read flat")
     lines.append("")
 
     if failures:
