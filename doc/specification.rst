@@ -876,6 +876,19 @@ Net                   Class          Driver    Peak / NMH mV  Mend
 ``net34702``          ``scan_en``    BUFx3     246.6 / 242    BUFx4 (206.4 mV)
 ===================== ============== ========= ============== ================================
 
+The top's flow now makes these mends at their causes. Every buffer or
+inverter weaker than x5 that holds a ``scan_en`` or clock gate enable net
+takes the x5 cell, the trunks of the clock and ``scan_en`` trees (nets
+that drive no register) take three times the spacing, and the top's clock
+leaves go without the glitch rule, which cost the top's own registers 28
+ps and its hops about 20 ps (runs top-regression-1 and glitch-trial-1).
+On the trial layout the three nets above pass, and two others fail: a
+``scan_en`` net that drives leaf buffers and clock gates
+(``scan_en_net_2_16``, 301.9 of 248 mV, which no driver up to BUFx24
+mends) and a clock gate's enable net held by INVx5 (``_11522_``, 180.0
+of 147 mV, mended by INVx11). Both couple to hop wires that cross them,
+which wider spacing does not move.
+
 7.11 Scan links
 ---------------
 

@@ -97,10 +97,13 @@ release-1.4        abc7a9d  top g1200    +45.2     0        +13.6   0         0 
 release-1.4        abc7a9d  top g1062    +153.2    0        +13.6   0         0      3,426.3      release_1_4.rst
 xtalk-terms-1      abc7a9d  tile, xt     \-        \-       \-      \-        \-     \-           xtalk_terms_1.rst
 xtalk-terms-1      abc7a9d  top, xt      \-        \-       \-      \-        \-     \-           xtalk_terms_1.rst
+top-regression-1   423df00  top, routed  +37.3     \-       \-      \-        \-     \-           top_regression_1.rst
 scan-links-1       423df00  top, routed  +20.2     \-       +18.4   4         0      3,407.6      scan_links_1.rst
 xtalk-factor-1     abc7a9d  cells        \-        \-       \-      \-        \-     \-           xtalk_factor_1.rst
 xtalk-record-1     abc7a9d  tile, rec    -38.1     \-       -11.8   \-        \-     \-           xtalk_record_1.rst
 xtalk-record-1     abc7a9d  top, rec     -112.5    \-       -11.0   \-        \-     \-           xtalk_record_1.rst
+glitch-trial-1     c8d232f  top, rec     -93.6     \-       -16.5   \-        0      \-           glitch_trial_1.rst
+ingress-trial-1    c8d232f  top, rec     -146.8    \-       +4.9    1         0      3,526.9      ingress_trial_1.rst
 glitch-judge-1     abc7a9d  glitch       \-        \-       \-      \-        \-     \-           glitch_judge_1.rst
 xtalk-corr-1       abc7a9d  top, x0      \-        \-       -3.3    \-        \-     \-           xtalk_correlation_1.rst
 ================== ======== ============ ========= ======== ======= ========= ====== ============ ==========================

@@ -32,9 +32,29 @@ set crosstalk_stages  {}
 # crosstalk at the top than it gave the screen (run xtalk-trial-6).
 set glitch_spacing    2
 
-# The RVT delay cells pad hold at about half the area of buffers. They
-# are weak, so they stay out of synthesis and setup repair takes none.
-set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Weakest buffer or inverter that may hold a scan_en or clock gate enable
+# net: BUFx3 let two scan_en nets glitch past their receivers' margin held
+# high, where x4 and x5 held them inside it (run glitch-judge-1).
+set glitch_driver_strength 5
+set glitch_driver_classes  {scan_en enable}
+
+# The trunks of the clock and scan_en trees at three times the spacing: a
+# clock trunk held by BUFx12f glitched 253.8 mV against 248 mV with its
+# largest neighbour beside it and 194.5 mV with that neighbour quiet (run
+# glitch-judge-1). A larger driver does little behind a trunk's own
+# resistance, and wider spacing does nothing against crossing wires
+# (run glitch-trial-1).
+set trunk_spacing 3
+
+# The top spaces these classes alone. Its clock nets keep the tree
+# builder's rule above the leaves, and the leaves go unspaced: spaced, they
+# cost the top 28 ps on its own registers and 100 ps under the crosstalk
+# bound for 13 nets fewer over the glitch threshold (run top-regression-1).
+set glitch_spaced_classes {reset scan_en enable strobe}
+
+# The top pads hold with buffers. The RVT delay cells that the tile takes
+# put 30 ps on a counter's carry path into its D pin here (run
+# top-regression-1).
 
 # ----------------------------------------------------------------------
 # Floorplan

@@ -6,6 +6,7 @@ source flow/common/setup.tcl
 source flow/array/corners.tcl
 source flow/common/parasitics.tcl
 source flow/common/glitch_nets.tcl
+source flow/array/glitch_mends.tcl
 
 # Port budgets count from the mean arrival of the built tree
 open_array_stage 5_2_route 1
@@ -40,6 +41,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
+puts "glitch drivers raised to x$glitch_driver_strength: [size_glitch_drivers $glitch_driver_classes $glitch_driver_strength]"
 detailed_placement
 space_glitch_nets glitch_spacing $glitch_spacing
 global_route -end_incremental -allow_congestion

@@ -5,6 +5,7 @@
 source flow/common/setup.tcl
 source flow/array/corners.tcl
 source flow/common/glitch_nets.tcl
+source flow/array/glitch_mends.tcl
 
 # Port budgets count from the mean arrival of the built tree
 open_array_stage 4_cts 1
@@ -17,8 +18,10 @@ set dbu   [$tech getDbUnitsPerMicron]
 # Route and repair
 # ----------------------------------------------------------------------
 
-# Clock nets, resets, scan_en, clock gate enables and configuration
-# strobes at twice the spacing, new repair buffers' nets included
+# Resets, scan_en, clock gate enables and configuration strobes at twice
+# the spacing, new repair buffers' nets included, and the trunks of the
+# clock and scan_en trees wider still
+puts "trunks at $trunk_spacing times the spacing: [space_trunks trunk $trunk_spacing]"
 space_glitch_nets glitch_spacing $glitch_spacing
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_1_grt.congestion
 
@@ -28,6 +31,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
+puts "glitch drivers raised to x$glitch_driver_strength: [size_glitch_drivers $glitch_driver_classes $glitch_driver_strength]"
 detailed_placement
 global_connect
 space_glitch_nets glitch_spacing $glitch_spacing
