@@ -245,6 +245,18 @@ hold by up to 3.3 ps (run xtalk-bound-2; specification, section 7.7). An
 integrator that budgets the inputs should read these ports' timing with
 that margin.
 
+After release 1.4 the terms were shown to be an error of the timer's
+model rather than crosstalk (run xtalk-terms-1), and the project's check
+of record became the open timer on sign-off's extraction with each
+coupling at its own factor, from circuit simulation of each class's
+driver, wire and receiver, and with the clock trees read without
+reconvergence credit for their crosstalk in setup (specification, section
+7.7). Under it release 1.4's layout misses at both levels: the tile by
+-38.1 ps of setup at ``g1200`` on its ``in_`` paths and -11.8 ps of hold,
+the top by -112.5 and -11.0 ps, and the M2 hops by 81.7 ps against their
+250 ps (run xtalk-record-1). An integrator that reads the tile's ports
+under crosstalk should expect those margins until a release closes them.
+
 The tile's timing views and SPEF are written without crosstalk, as
 sign-off reads them. ``make handoff`` adds each level's parasitics with
 their couplings kept by pairs (``bpf_tile_coupled.spef``,
