@@ -611,14 +611,15 @@ run of the bound passes (+17.0 ps). Against the hop budget of 250 ps, the
 worst margins at a doubling are -47.5 ps on M2, -22.8 ps on M4 and +12.1
 ps on M6; the tiles' port slack carries the rest.
 
-An ECO that repairs the routed top against the bound itself (``make
-eco-bound-array``; runs xtalk-trial-9 and -10) closed it at a doubling
-(+1.9 ps at ``g1200``) but not with the tiles' metal added (-11.7 ps on 19
-``in_window`` inputs), and left the ``in_length`` holds as they were: these
-inputs carry a length buffer and hold cells behind the 425 ps input
-delay, and leave no window common to setup with couplings doubled and
-hold with them removed. Their wires need spacing or a route off the tiles,
-which the next layout derives; release 1.4 keeps trial-8's layout.
+An ECO that repaired the routed top against the bound itself (runs
+xtalk-trial-9 and -10) closed it at a doubling (+1.9 ps at ``g1200``) but
+not with the tiles' metal added (-11.7 ps on 19 ``in_window`` inputs), and
+left the ``in_length`` holds as they were: these inputs carry a length
+buffer and hold cells behind the 425 ps input delay, and leave no window
+common to setup with couplings doubled and hold with them removed. Its
+stage was retired once run xtalk-corr-1 showed that it read the layout
+tool's extraction, which gives ``in_length[7]`` 12.4 ps more hold than
+sign-off's. Release 1.4 keeps trial-8's layout.
 
 The timer's crosstalk terms leave every clock arrival unchanged (0.0 ps at
 each register at both levels). The clock trees are therefore bounded apart

@@ -63,7 +63,7 @@ if {$timer eq "open"} {
 }
 
 # ----------------------------------------------------------------------
-# Layout tool, as eco_bound.tcl opens the routed top
+# Layout tool, as the repair against the bound opened the routed top
 # ----------------------------------------------------------------------
 
 # The stage opens from FLOW_BUILD, which holds a link to the routed

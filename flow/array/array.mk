@@ -35,7 +35,7 @@ ARRAY_COMMON  := flow/common/setup.tcl tools/timing_terms.tcl flow/common/glitch
                  $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
 ARRAY_CORNERS := flow/common/corners.tcl flow/array/corners.tcl $(TILE_LIB_FAST)
 
-.PHONY: abstract-array floorplan-array place-array cts-array route-array eco-bound-array ir-array picture-array picture-readme gds-array final-array views-array handoff
+.PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array picture-readme gds-array final-array views-array handoff
 
 $(ARRAY_BUILD)/%.odb $(ARRAY_BUILD)/bpf_tile.lef: PNR_THREADS = $(ARRAY_THREADS)
 
@@ -74,10 +74,6 @@ $(eval $(call array_stage,5_2_route,flow/array/route.tcl,$(ARRAY_COMMON) $(ARRAY
 $(eval $(call array_stage,5_3_eco,flow/array/eco.tcl,$(ARRAY_COMMON) $(ARRAY_CORNERS) flow/common/parasitics.tcl $(ARRAY_BUILD)/5_2_route.odb))
 $(eval $(call array_stage,6_final,flow/array/final.tcl,$(ARRAY_COMMON) $(ARRAY_BUILD)/5_3_eco.odb))
 
-# Repair against the crosstalk bound (runs xtalk-trial-9 and -10): built by
-# make eco-bound-array from the routed top, and not yet a step of the flow,
-# whose final stage reads 5_3_eco
-$(eval $(call array_stage,5_4_bound,flow/array/eco_bound.tcl,$(ARRAY_COMMON) $(ARRAY_CORNERS) $(FLOW_XTALK_PROCS) scripts/spef_coupling.py $(ARRAY_BUILD)/5_3_eco.odb))
 
 # ----------------------------------------------------------------------
 # Targets
@@ -101,9 +97,6 @@ route-array: $(ARRAY_BUILD)/5_1_grt.odb
 
 final-array: $(ARRAY_BUILD)/6_final.odb
 	@head -5 $(ARRAY_BUILD)/reports/6_final.rpt
-
-eco-bound-array: $(ARRAY_BUILD)/5_4_bound.odb
-	@grep -A4 'before repair\|after repair' $(ARRAY_BUILD)/reports/5_4_bound.rpt
 
 # ----------------------------------------------------------------------
 # Pictures

@@ -175,14 +175,6 @@ set cts_max_skew      60
 set setup_margin      10
 set hold_margin       20
 set eco_hold_margin   10
-# Repair against the crosstalk bound on the routed top (make
-# eco-bound-array: couplings twice for setup, none for hold). The setup
-# margin was to cover the coupling to the tiles' metal that the extraction
-# does not see (11 ps on the inputs, run xtalk-bound-2), the hold margin
-# sign-off's reading of the inputs' hold, 13.2 ps below the flow's on
-# in_length[7] with couplings removed (run xtalk-trial-9).
-set bound_setup_margin 12
-set bound_hold_margin  18
 
 # ----------------------------------------------------------------------
 # Routing and fill
