@@ -3,6 +3,7 @@
 # ======================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME
 SYNTH_THREADS ?= 4
 SYNTH_VT      ?= R L
 
