@@ -470,7 +470,8 @@ below.
        out in order: the glitch and clock mends, then ``cfg_wdata``, then
        the hops by measured delta; each trial gives its worst cut at
        global route, at most 2,320 wires.
-     - ``make spine-cuts`` in each trial
+     - ``make spine-cuts``, by use at the worst cut, in each trial (run
+       track-budget-1)
    * - 45
      - The order repeated trials and simulations: the hold gap of 13.2 ps
        on ``in_length[7]`` between sign-off and the flow was to be traced

@@ -33,7 +33,7 @@ def fail(message):
 
 
 def read(path):
-    head = {"pitch": {}, "tiles": []}
+    head = {"pitch": {}, "tiles": [], "use": {}}
     cells = []
     guides = []
     with open(path) as handle:
@@ -53,6 +53,8 @@ def read(path):
                     head["pitch"][fields[1]] = int(fields[2])
                 elif key == "tile":
                     head["tiles"].append((fields[1], fields[2]) + tuple(int(v) for v in fields[3:7]))
+                elif key == "n":
+                    head["use"][int(fields[1])] = fields[2]
                 elif key == "w":
                     guides.append((int(fields[1]), fields[2]) + tuple(int(v) for v in fields[3:7]))
                 elif key == "g":
@@ -218,6 +220,23 @@ def main():
                    cuts[worst] / dbu, where(cuts[worst], head)))
             totals[(name, label)] = (count[worst], sum(count) / len(count), mean_free, cuts[worst], max(usage))
         out("")
+    # The worst cut of the own gcells taken apart by the wires' use
+    uses = ("hop", "cfg", "clock", "spaced", "other")
+    worst_x = totals[("own", "all")][3]
+    by_use = {}
+    for net, layer, lx, ly, ux, uy in guides:
+        if guide_region(ly, uy) != "own" or not lx <= worst_x < ux:
+            continue
+        use = head["use"].get(net)
+        if use is None:
+            fail("net %d has guides but no use line" % net)
+        by_use.setdefault((use, layer), set()).add((net, ly))
+    out("worst wire cut of the own gcells (x %.2f um) by use, wires" % (worst_x / dbu))
+    out("%-7s %s %7s" % ("use", " ".join("%7s" % layer for layer in LAYERS), "all"))
+    for use in uses:
+        row = [len(by_use.get((use, layer), ())) for layer in LAYERS]
+        out("%-7s %s %7d" % (use, " ".join("%7d" % value for value in row), sum(row)))
+    out("")
     worst_all = totals[("own", "all")][0]
     per_um_all = totals[("own", "all")][2] / own_height
     out("free tracks per um of the own gcells' height: %s"

@@ -88,16 +88,35 @@ for {set row 0} {$row < [llength $ys] - 1} {incr row} {
 # Guides of the horizontal layers in the same rows: a net's guide boxes on
 # one layer and row, joined, are its wire there, and cross a cut where they
 # span it.
+# Each net's use: a hop (either net of a hop repeater), a configuration
+# net into a tile, a clock net, a net on a spacing rule (glitch classes
+# and trunks), or other.
+proc net_use {net} {
+  if {[$net getSigType] eq "CLOCK"} { return clock }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match hop_repeater* [$inst getName]]} { return hop }
+    if {[[$inst getMaster] isBlock] && [string match cfg_* [[$iterm getMTerm] getName]]} { return cfg }
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} { return spaced }
+  return other
+}
+
 set index 0
 set low_y  [expr {$spine_low - $margin}]
 set high_y [expr {$spine_high + $margin}]
 foreach net [$block getNets] {
   incr index
+  set use ""
   foreach guide [$net getGuides] {
     set name [[$guide getLayer] getName]
     if {$name ni {M2 M4 M6}} { continue }
     set box [$guide getBox]
     if {[$box yMax] <= $low_y || [$box yMin] >= $high_y} { continue }
+    if {$use eq ""} {
+      set use [net_use $net]
+      puts $out [format "n %d %s" $index $use]
+    }
     puts $out [format "w %d %s %d %d %d %d" $index $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
