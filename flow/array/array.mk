@@ -32,7 +32,7 @@ ARRAY_ENV := FLOW_CONFIG=$(ARRAY_CONFIG) FLOW_BUILD=$(ARRAY_BUILD) FLOW_NETLIST=
              FLOW_TILE_LIB=$(TILE_LIB) FLOW_TILE_LIB_FAST=$(TILE_LIB_FAST)
 
 ARRAY_COMMON  := flow/common/setup.tcl tools/timing_terms.tcl flow/common/glitch_nets.tcl flow/array/glitch_mends.tcl \
-                 $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
+                 flow/array/wdata_mends.tcl $(ARRAY_CONFIG) $(ARRAY_SDC) $(TILE_LIB)
 ARRAY_CORNERS := flow/common/corners.tcl flow/array/corners.tcl $(TILE_LIB_FAST)
 
 .PHONY: abstract-array floorplan-array place-array cts-array route-array ir-array picture-array picture-readme gds-array final-array views-array handoff

@@ -46,6 +46,16 @@ set glitch_driver_classes  {scan_en enable}
 # (run glitch-trial-1).
 set trunk_spacing 3
 
+# Every cfg_wdata driver at x8 at least, and the cfg_wdata nets into
+# tiles 3 and 4 at twice the spacing. Their paths missed by 42.0 and 56.5
+# ps at the check of record, 130 ps of it in a string of BUFx2 and BUFx3
+# repair buffers, and pass by 99.4 and 85.7 ps with both (run
+# hop-trial-1). The nets of tiles 3 and 4 cross no track at the spine's
+# worst cut, where all 1,207 cfg_wdata nets would add 103.
+set wdata_driver_strength 8
+set wdata_spacing         2
+set wdata_spaced_tiles    {3 4}
+
 # The top spaces these classes alone. Its clock nets keep the tree
 # builder's rule above the leaves, and the leaves go unspaced: spaced, they
 # cost the top 28 ps on its own registers and 100 ps under the crosstalk

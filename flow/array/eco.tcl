@@ -7,6 +7,7 @@ source flow/array/corners.tcl
 source flow/common/parasitics.tcl
 source flow/common/glitch_nets.tcl
 source flow/array/glitch_mends.tcl
+source flow/array/wdata_mends.tcl
 
 # Port budgets count from the mean arrival of the built tree
 open_array_stage 5_2_route 1
@@ -42,8 +43,10 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 puts "glitch drivers raised to x$glitch_driver_strength: [size_glitch_drivers $glitch_driver_classes $glitch_driver_strength]"
+puts "cfg_wdata drivers raised to x$wdata_driver_strength: [size_wdata_drivers]"
 detailed_placement
 space_glitch_nets glitch_spacing $glitch_spacing
+puts "cfg_wdata nets of tiles $wdata_spaced_tiles spaced: [space_wdata_nets]"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 

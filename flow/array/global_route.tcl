@@ -6,6 +6,7 @@ source flow/common/setup.tcl
 source flow/array/corners.tcl
 source flow/common/glitch_nets.tcl
 source flow/array/glitch_mends.tcl
+source flow/array/wdata_mends.tcl
 
 # Port budgets count from the mean arrival of the built tree
 open_array_stage 4_cts 1
@@ -19,10 +20,12 @@ set dbu   [$tech getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 # Resets, scan_en, clock gate enables and configuration strobes at twice
-# the spacing, new repair buffers' nets included, and the trunks of the
-# clock and scan_en trees wider still
+# the spacing, new repair buffers' nets included, the trunks of the clock
+# and scan_en trees wider still, and the cfg_wdata nets of
+# wdata_spaced_tiles
 puts "trunks at $trunk_spacing times the spacing: [space_trunks trunk $trunk_spacing]"
 space_glitch_nets glitch_spacing $glitch_spacing
+puts "cfg_wdata nets of tiles $wdata_spaced_tiles spaced: [space_wdata_nets]"
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_1_grt.congestion
 
 estimate_parasitics -global_routing
@@ -32,9 +35,11 @@ repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 puts "glitch drivers raised to x$glitch_driver_strength: [size_glitch_drivers $glitch_driver_classes $glitch_driver_strength]"
+puts "cfg_wdata drivers raised to x$wdata_driver_strength: [size_wdata_drivers]"
 detailed_placement
 global_connect
 space_glitch_nets glitch_spacing $glitch_spacing
+puts "cfg_wdata nets of tiles $wdata_spaced_tiles spaced: [space_wdata_nets]"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt.congestion
 check_placement -verbose
 save_stage 5_1_grt
