@@ -737,8 +737,9 @@ if {[info exists ::env(BOUND_WINDOWS)] && $::env(BOUND_WINDOWS) ne ""} {
   puts $out "# net\tclass\tdriver\tslew_ps\tearliest_ps\tlatest_ps"
   set written 0
   foreach pin [get_pins -filter "direction == output" */*] {
+    # An output that the repair left on no net has no window to give.
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
+    if {$net eq "" || $net eq "NULL"} continue
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $net]
     set class [expr {[dict exists $classes $name] ? [dict get $classes $name] : "data"}]
