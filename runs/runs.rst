@@ -107,6 +107,7 @@ track-budget-1     130f6b9  spine cut    \-        \-       \-      0         \-
 hop-trial-1        a56d941  top, rec     -90.0     \-       \-      0         0      \-           hop_trial_1.rst
 top-trial-1        ae0f303  top, rec     -86.9     \-       -8.6    1         0      \-           top_trial_1.rst
 tile-trial-1       a56d941  tile, rec    -13.9     \-       +3.2    \-        0      \-           tile_trial_1.rst
+top-trial-2        41a918d  top, rec     -68.8     \-       +11.3   \-        0      \-           top_trial_2.rst
 ingress-trial-1    c8d232f  top, rec     -146.8    \-       +4.9    1         0      3,526.9      ingress_trial_1.rst
 glitch-judge-1     abc7a9d  glitch       \-        \-       \-      \-        \-     \-           glitch_judge_1.rst
 xtalk-corr-1       abc7a9d  top, x0      \-        \-       -3.3    \-        \-     \-           xtalk_correlation_1.rst

@@ -91,10 +91,10 @@ set spine_track_max   0.75
 set spine_strip       1.14
 # A channel carries no cells, since the tiles' halo cuts its rows, and no
 # routes outside the pin strips (run spine-cut-1): it keeps the tiles one
-# halo apart. The left end carries the turns of the ingress and egress
-# ports' wires from the left edge into the spine, 289 below and 284 above
-# it, on M3 and M5 at 60% of their 48.6 tracks per um, and the rows of their
-# port buffers beside the tile halo.
+# halo apart. The left end carries the turns of the egress ports' wires
+# from the left edge into the spine, 284 above it, on M3 and M5 at 60% of
+# their 48.6 tracks per um, and the rows of the port buffers beside the
+# tile halo.
 set channel_width     2.160
 set left_end_width    10.800
 set edge_margin       2.160
@@ -179,6 +179,11 @@ set hop_repeater      BUFx12f_ASAP7_75t_R
 set hop_repeat_depth  10.0
 set tile_insertion_ps 200
 set port_buffer_cell  BUFx2_ASAP7_75t_R
+# Each ingress input gets a strong buffer beside its pin, so that no hold
+# cell drives the wire to its register. With BUFx4 there, the wire's
+# coupling doubled still left 7 inputs short of setup (runs
+# ingress-trial-1 and top-trial-2).
+set ingress_buffer_cell BUFx8_ASAP7_75t_R
 set cts_root_buffer   BUFx16f_ASAP7_75t_R
 set cts_buffers       {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_max_skew      60

@@ -87,6 +87,9 @@ save_stage 4_1_cts_tree
 repair_design_without_slvt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+ingress_pads_to_registers
+repair_timing -hold -hold_margin $hold_margin
+ingress_pads_to_registers
 
 detailed_placement
 improve_placement

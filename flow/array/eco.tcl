@@ -44,6 +44,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 puts "glitch drivers raised to x$glitch_driver_strength: [size_glitch_drivers $glitch_driver_classes $glitch_driver_strength]"
 puts "cfg_wdata drivers raised to x$wdata_driver_strength: [size_wdata_drivers]"
+ingress_pads_to_registers
 detailed_placement
 space_glitch_nets glitch_spacing $glitch_spacing
 puts "cfg_wdata nets of tiles $wdata_spaced_tiles spaced: [space_wdata_nets]"

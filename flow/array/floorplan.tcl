@@ -314,8 +314,11 @@ dict for {index chains} $chain_of {
 # Left edge pins
 # ----------------------------------------------------------------------
 
-# Ingress sits below the spine beside tile 0, egress above it beside tile 7,
-# and the APB, clocks, resets and the top's own chains across the spine.
+# Ingress and the APB, clocks, resets and the top's own chains share the
+# spine's left edge, ingress in its lower part and the rest above, and
+# egress sits above the spine beside tile 7. Ingress below the spine ran
+# its wires over tile 0's own M3 and M5, and with that coupling doubled
+# its setup at SS met no window with its hold at FF (run xtalk-bound-2).
 set tile_ports {}
 dict for {index chains} $chain_of {
   dict for {chain port} $chains { lappend tile_ports $port }
@@ -372,11 +375,23 @@ proc spread_left {ports low high} {
   }
 }
 
-set spine_low  [expr {$core_ly + $tile_height}]
-set spine_high [expr {$top_y}]
-spread_left $ingress $core_ly $spine_low
-spread_left $middle $spine_low $spine_high
-spread_left $egress $spine_high $core_uy
+# The spine's edge stops a strip short of each tile, where the tiles'
+# pins escape, and is split between the two groups by their counts.
+set spine_low   [expr {$bottom_y + $tile_height + $spine_strip}]
+set spine_high  [expr {$top_y - $spine_strip}]
+set ingress_top [expr {$spine_low + ($spine_high - $spine_low) * [llength $ingress] / \
+  double([llength $ingress] + [llength $middle])}]
+spread_left $ingress $spine_low $ingress_top
+spread_left $middle $ingress_top $spine_high
+spread_left $egress $top_y $core_uy
+
+# An ingress pin beside a tile would send its wire over the tile again.
+foreach name $ingress {
+  set y [um [[[lindex [[$block findBTerm $name] getBPins] 0] getBBox] yCenter]]
+  if {$y < $bottom_y + $tile_height || $y > $top_y} {
+    error "ingress pin $name at y $y um lies beside a tile"
+  }
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -36,6 +36,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 puts "glitch drivers raised to x$glitch_driver_strength: [size_glitch_drivers $glitch_driver_classes $glitch_driver_strength]"
 puts "cfg_wdata drivers raised to x$wdata_driver_strength: [size_wdata_drivers]"
+ingress_pads_to_registers
 detailed_placement
 global_connect
 space_glitch_nets glitch_spacing $glitch_spacing

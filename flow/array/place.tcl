@@ -217,6 +217,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan ports of tiles buffered: $buffered"
 
+# Ingress buffers
+# The buffer and the pin's own net are kept from the repairs, so that no
+# hold cell comes between the pin and the buffer or drives the wire.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match in_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} { continue }
+  set from [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$from xCenter] / double($dbu) + $scan_port_offset}]
+  set y [expr {[$from yCenter] / double($dbu)}]
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $ingress_buffer_cell -location [list $x $y] \
+    -buffer_name ingress_buffer -net_name ingress_net]
+  set_dont_touch $buffer
+  [$bterm getNet] setDoNotTouch 1
+  incr buffered
+}
+puts "ingress inputs buffered: $buffered"
+
 global_connect
 save_stage 3_2_scan_stitch
 
