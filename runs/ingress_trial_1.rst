@@ -17,8 +17,8 @@ sign-off's extraction (x1, x2, x2t, x0 at both grades, and the check of
 record, each coupling at its factor). Four trials were made; trial-2 was
 judged at global route and trial-3 at sign-off without the bound. The top
 stages took 12 to 15 min, sign-off 5 to 7 min. The kept change (trial-4)
-is ``runs/ingress_trial_4.diff`` against commit c8d232f; it is not in the
-flow.
+is ``runs/ingress_trial_4.diff`` against commit c8d232f; the flow takes
+it from run top-trial-2 on.
 
 2 Cause
 =======
