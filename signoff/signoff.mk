@@ -12,7 +12,7 @@ FUNCTION := lock,design,bench,coverage,mutants
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: cases-check ci-function ci-layout ci-early xcheck scan-tile targets-tile targets-bad-input
+test: cases-check ci-function ci-layout ci-early xcheck scan-tile targets-tile targets-bad-input handoff-sdc-ci
 	@echo "CI: every check passed"
 
 # Specification, bench and mutants of each level, at the layout's grade:

@@ -197,29 +197,12 @@ views-array: $(ARRAY_VIEW_FILES)
 # ----------------------------------------------------------------------
 
 # Every view of both levels in one folder: one layout, its GDS, LEF,
-# netlists and parasitics once, and an SDC for each speed grade and mode.
-# Each level's SDC takes its mode from SIGNOFF_MODE and its period from
-# CLK_PERIOD_PS, so each copy sets both first.
+# netlists and parasitics once, and an SDC for each speed grade, mode and
+# corner, written from the sign-off runs of both grades
+# (scripts/handoff_sdc.mk), which make release runs first.
 HANDOFF := $(BUILD)/handoff
 
-define handoff_sdc
-	@mkdir -p $(@D)
-	{ printf '# %s mode of %s at grade %s, written by make handoff\nset ::env(SIGNOFF_MODE) %s\nset ::env(CLK_PERIOD_PS) %s\n\n' \
-	    $(3) $(notdir $(1)) $(2) $(3) $(PERIOD_$(2)); cat $(1); } > $@
-endef
-
-define handoff_grade
-$(HANDOFF)/bpf_tile/bpf_tile_$(1)_%.sdc: constraints/bpf_tile.sdc
-	$$(call handoff_sdc,$$<,$(1),$$*)
-
-$(HANDOFF)/bpf_array/bpf_array_$(1)_%.sdc: constraints/bpf_array.sdc
-	$$(call handoff_sdc,$$<,$(1),$$*)
-endef
-
-$(foreach grade,$(GRADES),$(eval $(call handoff_grade,$(grade))))
-
-HANDOFF_SDC := $(foreach level,bpf_tile bpf_array,$(foreach grade,$(GRADES),$(foreach mode,func shift,\
-                 $(HANDOFF)/$(level)/$(level)_$(grade)_$(mode).sdc)))
+include scripts/handoff_sdc.mk
 
 HANDOFF_TILE := $(BUILD)/bpf_tile/6_final.gds $(filter-out %.sdc,$(TILE_VIEW_FILES)) $(BUILD)/bpf_tile/scan_chains.txt
 HANDOFF_TOP  := $(ARRAY_BUILD)/6_final.gds $(ARRAY_VIEW_FILES) $(ARRAY_BUILD)/scan_chains.txt signoff/bpf_array.power.toml
@@ -237,4 +220,8 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_COUPLED)
 	mv $(HANDOFF)/bpf_array/6_final.gds $(HANDOFF)/bpf_array/bpf_array.gds
 	mv $(HANDOFF)/bpf_tile/scan_chains.txt $(HANDOFF)/bpf_tile/bpf_tile_scan_chains.txt
 	mv $(HANDOFF)/bpf_array/scan_chains.txt $(HANDOFF)/bpf_array/bpf_array_scan_chains.txt
+	@for file in $(HANDOFF)/*/*.sdc; do \
+	  case " $(HANDOFF_SDC) " in *" $$file "*) ;; *) echo "removing stale $$file"; rm -f $$file;; esac; \
+	done
 	@ls -l $(HANDOFF)/bpf_tile $(HANDOFF)/bpf_array
+	$(MAKE) handoff-sdc-check
