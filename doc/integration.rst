@@ -23,7 +23,8 @@ section 7.1) and ``pclk`` (100 MHz) come from unrelated sources, and
 no timing between them is needed outside the block. Both resets are active
 low and asynchronous to their clocks. Each is synchronized inside the block,
 so the integration needs no reset synchronizer of its own, but both clocks
-must run while either reset is low. The minimum reset lengths are 50 ns for
+must run while either reset is low. ``pclk`` may stop between APB
+transfers. The minimum reset lengths are 50 ns for
 each reset at the nominal clocks (interface specification, section 7).
 
 3 Packet buffer
@@ -36,9 +37,10 @@ buffer must hold ``in_valid`` low for 9 edges (``RESET_OPEN``), and may send
 from then on.
 
 The ingress inputs are timed with 425 ps of input delay and the egress
-outputs with 375 ps of output delay, both against ``clk`` at the block's pins,
-so the packet buffer's launching and capturing registers must sit close to
-the block's left edge.
+outputs with 375 ps of output delay, both counted from the mean arrival of
+``clk`` at the block's registers, not from its pin (specification, section
+7.1), so the packet buffer's launching and capturing registers must sit
+close to the block's left edge.
 
 4 Host software
 ===============
@@ -48,7 +50,9 @@ written as two APB writes, low word then high word, and the high word's
 PSLVERR tells the host that the commit was refused (not drained, a packet in
 the commit cycle, or the main domain in reset); the host then writes both
 halves again. ``STATUS.RESET_SEEN`` set means that the program may have been
-lost, and the host must reload it before it trusts any verdict. Counters are
+lost, and the host must reload it before it trusts any verdict. The host
+first clears ``RESET_SEEN``, then loads the program, then reads ``STATUS``,
+and loads again while ``RESET_SEEN`` reads 1. Counters are
 read low word first, which freezes the high word, and may be written or
 cleared in live traffic. A transfer that is waiting when ``rst_n`` falls can
 still end with OKAY. From release 1.1 a counter read that does so returns the
@@ -72,7 +76,9 @@ Spread between tiles                26.0 ps             25.6 ps
 =================================== =================== ===================
 
 The APB ports are timed with 5.0 ns of input and output delay against
-``pclk`` (10 ns), with a ``BUFx4`` driver and 5 fF of load.
+``pclk`` (10 ns), counted from the mean arrival of ``pclk`` at the block's
+registers (specification, section 7.1), with a ``BUFx4`` driver and 5 fF of
+load.
 
 5 Test
 ======

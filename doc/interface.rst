@@ -74,8 +74,10 @@ Bits      Field    Use
 63:32     imm      32-bit signed immediate
 ========= ======== =====================================================
 
-The opcode follows eBPF's encoding where eBPF has the instruction. The word
-has no room for eBPF's 16-bit offset beside a guard and a 32-bit immediate,
+The class and the ALU and compare operation codes follow eBPF's encoding.
+The access length (section 3.5) and ALU64 END do not: ALU64 END takes its
+byte order from the source bit, as in class ALU, and is not eBPF's
+unconditional byte swap. The word has no room for eBPF's 16-bit offset beside a guard and a 32-bit immediate,
 so the offset is 11 bits (-1,024 to +1,023), which still reaches every byte
 of the window from any base register value that the host compiler uses.
 
@@ -242,7 +244,9 @@ load at the same edge is lost.
 =============
 
 The ports of ``bpf_array`` are given in the table below. Ingress and egress
-are timed against ``clk`` and APB against ``pclk``. The two speed grades
+are timed against ``clk`` and APB against ``pclk``, each budget counted from
+its clock's mean arrival at the block's registers (specification, section
+7.1). The two speed grades
 are one layout and differ only in the period of ``clk``: the ports, their
 pins, the ingress's 425 ps and the egress's 375 ps, and the latency in
 cycles are the same at both, and the same as in release 1.2. Release 1.4
@@ -318,7 +322,9 @@ after it leaves.
 The APB slave decodes the 12-bit byte address as given in the table below.
 Every access is 32 bits wide and word-aligned; any other address, an address
 with bits 1:0 not zero, and a read of a write-only word end with PSLVERR, and
-a read so refused returns zero.
+a read so refused returns zero. Addresses of stages at or beyond ``STAGES``,
+and misaligned addresses, are not mapped. Every access that does not need
+the main domain ends without wait states.
 
 =============== ============ ====== ================================================
 Address         Name         Access Contents
@@ -351,7 +357,13 @@ leaves them unchanged too, so a ``_HI`` write after the reset commits a
 ``_LO`` word written before it.
 
 A commit needs the main domain, and the APB slave inserts wait states until
-the main domain answers. It ends with PSLVERR, and changes nothing, in these
+the main domain answers. With neither reset low, a commit or a ``COUNT_LO``
+read ends after at most 6 wait states at the rated clocks: 4 when every
+synchronizer samples at once, one more when the ``pclk`` domain samples the
+acknowledge an edge late, and one more when it samples the end of the
+previous commit's or ``COUNT_LO`` read's acknowledge an edge late. A late
+sample in the ``clk`` domain keeps the acknowledge within the same ``pclk``
+period. It ends with PSLVERR, and changes nothing, in these
 cases:
 
 - the main domain is in reset when the commit starts, or the main reset
@@ -400,8 +412,7 @@ transfer completed, and on its two words belonging to one count.
 6.4 Instruction words
 ---------------------
 
-Instruction words are write-only. ``INSN`` addresses of stages at or beyond
-``STAGES`` end with PSLVERR. After a main reset every stage holds the
+Instruction words are write-only. After a main reset every stage holds the
 no-operation.
 
 6.5 Status
@@ -472,10 +483,14 @@ Counter commit or ``COUNT_LO`` read, fall of ``rst_n`` OKAY up to the bound of s
 Increment and the main reset at the counters           The reset wins and counters read zero          ``test=reset_traffic``
 ``STATUS`` read and the main reset                     ``MAIN_RESET`` changes at edge 3 or 4, with no ``test=registers``
                                                        wait states
-``STATUS`` read and ``presetn``                        Served after ``presetn``, ``RESET_SEEN`` = 1   ``test=reset_open``
+``STATUS`` read and ``presetn``                        Served after ``presetn``, ``RESET_SEEN`` = 1;  ``test=reset_open``
+                                                       one that completes before ``presetn`` acts
+                                                       is served as without it
 Clear of ``RESET_SEEN`` and a main reset               The set wins and ``RESET_SEEN`` reads 1 after  ``test=registers``
                                                        the reset
-Clear of ``RESET_SEEN`` held through ``presetn``       Served after ``presetn``, the bit is clear     ``test=reset_open``
+Clear of ``RESET_SEEN`` held through ``presetn``       Served after ``presetn``, the bit is clear;    ``test=reset_open``
+                                                       one that completes before ``presetn`` acts
+                                                       is served as without it
 ``_LO``, ``_LO`` of the same word, ``_HI``             The second low word is committed               ``test=registers``
 ``_LO``, ``_LO`` of another word, ``_HI``              PSLVERR and the flag is cleared, so the other  ``test=registers``
                                                        word's ``_HI`` is refused too
@@ -499,7 +514,9 @@ the ``pclk`` domain. While it is low:
 - ``in_valid`` is ignored, and every valid bit is cleared, so no packet
   leaves;
 - every instruction word becomes the no-operation, and every counter zero;
-- ``out_verdict`` and ``out_redirect`` become zero;
+- ``out_verdict`` and ``out_redirect`` read zero from the 11th rising edge
+  of ``clk`` after ``rst_n`` falls, until the first packet leaves after the
+  reset;
 - APB accesses that need the main domain end with PSLVERR, apart from the
   race at the fall of ``rst_n`` given below;
 - ``MAIN_RESET`` reads 1 and ``RESET_SEEN`` is held at 1, so a write that
@@ -564,8 +581,11 @@ the synchronizer's first flop sampling ``rst_n`` one edge late.
 -------------
 
 ``presetn`` is asynchronous to ``pclk``. It is synchronized in the ``pclk``
-domain and also into the ``clk`` domain, where it clears the main half of the
-handshake. While it is low:
+domain and acts at the 3rd rising edge of ``pclk`` after it falls, or the
+4th when the synchronizer samples it late. A transfer that completes up to
+that edge is served as without the reset. It is also synchronized into the
+``clk`` domain, where it clears the main half of the handshake. From that
+edge on, while ``presetn`` is low:
 
 - ``apb_ready`` is 0 and ``apb_slverr`` 0;
 - the staged low word and the frozen high word are cleared;
@@ -573,7 +593,7 @@ handshake. While it is low:
 - packets flow, and the program and counters are kept.
 
 ``presetn`` must stay low for at least 5 ``pclk`` periods (50 ns). A transfer
-in progress when ``presetn`` is asserted is abandoned, and a commit that it
+still open at that edge is abandoned, and a commit that it
 carried may or may not have been applied. The slave serves a transfer whose
 access phase it first sees after ``presetn`` rises, including one whose setup
 phase fell within the reset, or whose access phase the master held through

@@ -380,12 +380,22 @@ Grade     ``clk``   Frequency  Use
 Each grade is timed at SS, 0.63 V, 100 C, with 30 ps setup and 10 ps hold
 uncertainty and 5% derates, with hold also checked at FF. The rest is the
 same at both grades: ingress inputs arrive 425 ps after the clock and egress
-outputs must leave 375 ps before it, as absolute delays, so the ingress and
-egress registers sit beside the left-edge pins; APB has 5 ns each way at
-100 MHz, and shift runs at 100 MHz. Latency is counted in cycles (8 a tile,
+outputs must leave 375 ps before it, so the ingress and egress registers sit
+beside the left-edge pins; APB has 5 ns each way at 100 MHz, and shift runs
+at 100 MHz. Latency is counted in cycles (8 a tile,
 67 the array), one packet a cycle. The constraints take the grade's period
 from ``CLK_PERIOD_PS``; sign-off sets it from the grade's settings, and make
 sets it to the fast grade's for synthesis and the layout.
+
+Ingress, egress and APB budgets count from the mean arrival of their clock
+at the block's own registers, the tiles aside, not from the clock pin:
+``clk`` arrives there 550.1 ps behind the ``clk`` pin at SS and 330.2 ps at
+FF, and ``pclk`` 151.4 ps and 84.1 ps behind the ``pclk`` pin (release
+1.4's layout, sign-off's parasitics, run handoff-sdc-1). The packet
+buffer's registers must be clocked that much later than the block's
+``clk`` pin, or its budgets must count the difference. The hand-off SDC
+names at each corner the register clock pin nearest that mean as the
+budgets' reference pin (integration notes, section 7).
 
 7.2 Tile port budgets
 ---------------------
