@@ -287,8 +287,18 @@ leave a tile 220 ps after its clock at either grade.
 ``make handoff`` gathers every view of both levels into
 ``build/handoff/bpf_tile`` and ``build/handoff/bpf_array``, as given in the
 table below: one layout, so the GDS, LEF, netlist, Liberty and SPEF are
-written once, and one SDC copy for each grade and mode, which sets
-``SIGNOFF_MODE`` and ``CLK_PERIOD_PS`` first. Each Liberty corner of either level is written in a session of its
+written once, and one SDC for each grade, mode and corner. Each SDC holds
+the constraints that sign-off's timer held in that grade's run, mode and
+corner, on the routed layout with its tree built, written out as plain SDC
+in the libraries' units (ps, fF): it reads no other file and no
+environment variable, and loads after the netlist and the corner's Liberty
+views. Its port delays name, by ``-reference_pin``, the register clock pin
+that sign-off chose nearest the clock's mean arrival at that corner
+(specification, section 7.1), and it keeps every exception of the level's
+SDC. Copies are written only from sign-off runs whose record shows the
+layout and SDC handed over, and ``make handoff`` reads each back alone in a
+fresh timer session and compares it, statement by statement, with
+sign-off's reading (``make handoff-sdc-check``). Each Liberty corner of either level is written in a session of its
 own, in the functional mode and from the SDC without its input driver. The
 top's timing models leave out the path exceptions that name ``-through`` or
 ``-to`` points (the maximum delays between ``clk`` and ``pclk``), so they
@@ -307,7 +317,7 @@ Netlist             ``bpf_tile.v``                        ``bpf_array.v``
 SPEF                ``bpf_tile_{ss,tt,ff}.spef``          ``bpf_array_{ss,tt,ff}.spef``
 SPEF with couplings ``bpf_tile_coupled.spef``             ``bpf_array_coupled.spef``
 SDC                 ``bpf_tile_{g1200,g1062}_``           ``bpf_array_{g1200,g1062}_``
-                    ``{func,shift}.sdc``                  ``{func,shift}.sdc``
+                    ``{func,shift}_{ss,tt,ff}.sdc``       ``{func,shift}_{ss,tt,ff}.sdc``
 Pin order           ``bpf_tile.pins``                     \-
 Scan chains         ``bpf_tile_scan_chains.txt``          ``bpf_array_scan_chains.txt``
 Bump feed points    \-                                    ``bpf_array.power.toml``

@@ -104,6 +104,7 @@ xtalk-record-1     abc7a9d  tile, rec    -38.1     \-       -11.8   \-        \-
 xtalk-record-1     abc7a9d  top, rec     -112.5    \-       -11.0   \-        \-     \-           xtalk_record_1.rst
 glitch-trial-1     c8d232f  top, rec     -93.6     \-       -16.5   \-        0      \-           glitch_trial_1.rst
 track-budget-1     130f6b9  spine cut    \-        \-       \-      0         \-     \-           track_budget_1.rst
+handoff-sdc-1      abc7a9d  top g1200    +45.2     0        +13.6   \-        \-     \-           handoff_sdc_1.rst
 hop-trial-1        a56d941  top, rec     -90.0     \-       \-      0         0      \-           hop_trial_1.rst
 top-trial-1        ae0f303  top, rec     -86.9     \-       -8.6    1         0      \-           top_trial_1.rst
 tile-trial-1       a56d941  tile, rec    -13.9     \-       +3.2    \-        0      \-           tile_trial_1.rst
