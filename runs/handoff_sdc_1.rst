@@ -29,7 +29,7 @@ The hand-off rules of commit d829098 were then applied to that checkout:
 ``tools/sdc_unit_lines.txt`` taken from d829098 (``git checkout d829098 --
 FILES``), and the hand-off section of ``flow/array/array.mk`` by ``git
 apply runs/handoff_sdc_1.diff``. ``make handoff`` run again changed no
-layout file, and wrote and checked the 24 SDC copies in 1 min 46 s.
+layout file, and wrote and checked the 24 SDC copies in 1 min 21 s.
 
 The first ``make handoff`` on the fresh checkout stopped at the top's
 placement. Make had read the Makefile before the tile's views existed, so
