@@ -348,4 +348,7 @@ release-1.4). Two own checks are open, as ``signoff/pending`` lists them:
 the top and flat under crosstalk, and some glitch-screened nets over
 their threshold (section 6.2). The inputs' port budgets are the
 integrator's to keep with that margin: the bound names ``in_window`` and
-``in_length`` among the endpoints that miss.
+``in_length`` among the endpoints that miss. Release 1.4's own SDC copies
+do not load outside sign-off's installation; the SDCs of its layout that
+section 7 describes were written and checked on a rebuild of it (run
+handoff-sdc-1), as the README gives.

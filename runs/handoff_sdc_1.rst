@@ -83,6 +83,12 @@ SS:
 Every port delay of both levels then counts from the clock pin, not from
 the registers' mean arrival (section 4).
 
+No other hand-off file reads anything from outside the hand-off folder: a
+search of the LEF, Liberty, netlist, scan chain and bump files of both
+levels for file paths and for ``source``, ``exec``, ``include`` and
+``::env`` found only the lines that name the tool that wrote each file.
+The SPEF and GDS files were not searched.
+
 3 One copy for each corner
 ==========================
 
