@@ -95,8 +95,8 @@ handoff-sdc-check:
 	for copy in $(HANDOFF_SDC); do \
 	  name=$$(basename $$copy .sdc); level=$${name%%_g*}; rest=$${name#$${level}_}; \
 	  grade=$${rest%%_*}; rest=$${rest#*_}; mode=$${rest%%_*}; corner=$${rest#*_}; \
-	  $(MAKE) --no-print-directory handoff-sdc-check-one COPY=$$copy LEVEL=$$level GRADE=$$grade \
-	    MODE=$$mode CORNER=$$corner >> $(HANDOFF_CHECK_REPORT) 2>&1 || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory handoff-sdc-check-one CHECK_COPY=$$copy CHECK_LEVEL=$$level CHECK_GRADE=$$grade \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner >> $(HANDOFF_CHECK_REPORT) 2>&1 || failed=$$((failed + 1)); \
 	  count=$$((count + 1)); \
 	done; \
 	grep -E '^(PASS|FAIL)' $(HANDOFF_CHECK_REPORT); \
@@ -104,29 +104,29 @@ handoff-sdc-check:
 	echo "hand-off SDC: $$passed of $$count copies read alone and equal to sign-off's reading"; \
 	test $$failed -eq 0 -a $$passed -eq $$count -a $$count -eq $(words $(HANDOFF_SDC))
 
-# One copy: COPY, LEVEL, GRADE, MODE and CORNER (ss, tt or ff). READ
-# names sign-off's reading to compare with, by default that of the grade's
-# run in build/signoff; NETLIST and TILE_LIB default to the hand-off
-# folder's.
-READ     ?= $(BUILD)/signoff/$(LEVEL)-$(GRADE)/timing/$(MODE)/$(HANDOFF_SIGNOFF_CORNER_$(CORNER))/effective.sdc
-NETLIST  ?= $(HANDOFF)/$(LEVEL)/$(LEVEL).v
-TILE_LIB_CHECK ?= $(HANDOFF)/bpf_tile/bpf_tile_$(CORNER).lib
-CHECK_LIBS = $(call handoff_kit_libs,$(HANDOFF_SIGNOFF_CORNER_$(CORNER))) $(if $(filter bpf_array,$(LEVEL)),$(TILE_LIB_CHECK))
-CHECK_STEM = $(HANDOFF_SDC_LOGS)/check_$(notdir $(basename $(COPY)))_$(CORNER)
+# One copy: CHECK_COPY, CHECK_LEVEL, CHECK_GRADE, CHECK_MODE and
+# CHECK_CORNER (ss, tt or ff). CHECK_READ names sign-off's reading to
+# compare with, by default that of the grade's run in build/signoff;
+# CHECK_NETLIST and CHECK_TILE_LIB default to the hand-off folder's.
+CHECK_READ     ?= $(BUILD)/signoff/$(CHECK_LEVEL)-$(CHECK_GRADE)/timing/$(CHECK_MODE)/$(HANDOFF_SIGNOFF_CORNER_$(CHECK_CORNER))/effective.sdc
+CHECK_NETLIST  ?= $(HANDOFF)/$(CHECK_LEVEL)/$(CHECK_LEVEL).v
+CHECK_TILE_LIB ?= $(HANDOFF)/bpf_tile/bpf_tile_$(CHECK_CORNER).lib
+CHECK_LIBS = $(call handoff_kit_libs,$(HANDOFF_SIGNOFF_CORNER_$(CHECK_CORNER))) $(if $(filter bpf_array,$(CHECK_LEVEL)),$(CHECK_TILE_LIB))
+CHECK_STEM = $(HANDOFF_SDC_LOGS)/check_$(notdir $(basename $(CHECK_COPY)))_$(CHECK_CORNER)
 
 handoff-sdc-check-one:
-	@test -n "$(COPY)" -a -n "$(LEVEL)" -a -n "$(MODE)" -a -n "$(HANDOFF_SIGNOFF_CORNER_$(CORNER))" || \
-	  { echo "FAIL handoff-sdc-check-one: name COPY, LEVEL, GRADE, MODE and CORNER"; exit 1; }
+	@test -n "$(CHECK_COPY)" -a -n "$(CHECK_LEVEL)" -a -n "$(CHECK_MODE)" -a -n "$(HANDOFF_SIGNOFF_CORNER_$(CHECK_CORNER))" || \
+	  { echo "FAIL handoff-sdc-check-one: name CHECK_COPY, CHECK_LEVEL, CHECK_GRADE, CHECK_MODE and CHECK_CORNER"; exit 1; }
 	@mkdir -p $(HANDOFF_SDC_LOGS)
 	@rm -f $(CHECK_STEM).sdc
-	@env -u SIGNOFF_MODE -u CLK_PERIOD_PS HANDOFF_LIBS="$(CHECK_LIBS)" HANDOFF_NETLIST=$(NETLIST) \
-	  HANDOFF_TOP=$(LEVEL) HANDOFF_IN=$(COPY) HANDOFF_IN_UNIT=lib HANDOFF_LOCKED=1 \
+	@env -u SIGNOFF_MODE -u CLK_PERIOD_PS HANDOFF_LIBS="$(CHECK_LIBS)" HANDOFF_NETLIST=$(CHECK_NETLIST) \
+	  HANDOFF_TOP=$(CHECK_LEVEL) HANDOFF_IN=$(CHECK_COPY) HANDOFF_IN_UNIT=lib HANDOFF_LOCKED=1 \
 	  HANDOFF_OUT=$(CHECK_STEM).sdc HANDOFF_OUT_UNIT=ns \
 	  $(call pnr_run,scripts/handoff_sdc.tcl,$(CHECK_STEM).log) || \
-	  { echo "FAIL $(notdir $(COPY)) at $(CORNER): the copy does not load alone:"; \
+	  { echo "FAIL $(notdir $(CHECK_COPY)) at $(CHECK_CORNER): the copy does not load alone:"; \
 	    grep -E 'handoff_sdc.tcl|Error' $(CHECK_STEM).log | tail -3 | sed 's/^/  /'; exit 1; }
-	@python3 scripts/handoff_sdc.py --unit-lines $(HANDOFF_UNIT_LINES) compare --handoff $(CHECK_STEM).sdc --signoff $(READ) \
-	  --name "$(notdir $(COPY)) at $(CORNER)"
+	@python3 scripts/handoff_sdc.py --unit-lines $(HANDOFF_UNIT_LINES) compare --handoff $(CHECK_STEM).sdc --signoff $(CHECK_READ) \
+	  --name "$(notdir $(CHECK_COPY)) at $(CHECK_CORNER)"
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -154,16 +154,16 @@ handoff-sdc-ci: ci-early
 	$(MAKE) --no-print-directory $(HANDOFF_CI_SDC) HANDOFF_SDC_LOGS=$(HANDOFF_CI)/logs
 	@failed=0; for copy in $(HANDOFF_CI_SDC); do \
 	  name=$$(basename $$copy .sdc); rest=$${name#bpf_tile_*_}; mode=$${rest%%_*}; corner=$${rest#*_}; \
-	  $(MAKE) --no-print-directory handoff-sdc-check-one COPY=$$copy LEVEL=bpf_tile GRADE=$(LAYOUT_GRADE) \
-	    MODE=$$mode CORNER=$$corner NETLIST=$(BUILD)/bpf_tile/3_place.v HANDOFF_SDC_LOGS=$(HANDOFF_CI)/logs \
-	    READ=$(HANDOFF_CI_RUN)/timing/$$mode/$$(echo $$corner | tr a-z A-Z)/effective.sdc || failed=1; \
+	  $(MAKE) --no-print-directory handoff-sdc-check-one CHECK_COPY=$$copy CHECK_LEVEL=bpf_tile CHECK_GRADE=$(LAYOUT_GRADE) \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$(BUILD)/bpf_tile/3_place.v HANDOFF_SDC_LOGS=$(HANDOFF_CI)/logs \
+	    CHECK_READ=$(HANDOFF_CI_RUN)/timing/$$mode/$$(echo $$corner | tr a-z A-Z)/effective.sdc || failed=1; \
 	done; test $$failed -eq 0
 	@printf '# old-style copy\nset ::env(SIGNOFF_MODE) func\nset ::env(CLK_PERIOD_PS) %s\n' $(PERIOD_$(LAYOUT_GRADE)) \
 	  > $(HANDOFF_CI)/old_style.sdc
 	@cat constraints/bpf_tile.sdc >> $(HANDOFF_CI)/old_style.sdc
-	@if $(MAKE) --no-print-directory handoff-sdc-check-one COPY=$(HANDOFF_CI)/old_style.sdc LEVEL=bpf_tile \
-	    GRADE=$(LAYOUT_GRADE) MODE=func CORNER=ss NETLIST=$(BUILD)/bpf_tile/3_place.v HANDOFF_SDC_LOGS=$(HANDOFF_CI)/logs \
-	    READ=$(HANDOFF_CI_RUN)/timing/func/SS/effective.sdc > $(HANDOFF_CI)/old_style.txt 2>&1; then \
+	@if $(MAKE) --no-print-directory handoff-sdc-check-one CHECK_COPY=$(HANDOFF_CI)/old_style.sdc CHECK_LEVEL=bpf_tile \
+	    CHECK_GRADE=$(LAYOUT_GRADE) CHECK_MODE=func CHECK_CORNER=ss CHECK_NETLIST=$(BUILD)/bpf_tile/3_place.v HANDOFF_SDC_LOGS=$(HANDOFF_CI)/logs \
+	    CHECK_READ=$(HANDOFF_CI_RUN)/timing/func/SS/effective.sdc > $(HANDOFF_CI)/old_style.txt 2>&1; then \
 	  cat $(HANDOFF_CI)/old_style.txt; echo "FAIL hand-off SDC check: it passed a copy that sources a file"; exit 1; \
 	elif grep -q "does not load alone" $(HANDOFF_CI)/old_style.txt; then \
 	  echo "PASS hand-off SDC check: refused the old-style copy:"; grep "refused" $(HANDOFF_CI)/old_style.txt | head -1; \
@@ -174,9 +174,9 @@ handoff-sdc-ci: ci-early
 	  $(HANDOFF_CI)/bpf_tile_$(LAYOUT_GRADE)_func_ss.sdc > $(HANDOFF_CI)/one_delay_changed.sdc
 	@! cmp -s $(HANDOFF_CI)/one_delay_changed.sdc $(HANDOFF_CI)/bpf_tile_$(LAYOUT_GRADE)_func_ss.sdc || \
 	  { echo "FAIL hand-off SDC check: no input delay to change in the CI copy"; exit 1; }
-	@if $(MAKE) --no-print-directory handoff-sdc-check-one COPY=$(HANDOFF_CI)/one_delay_changed.sdc LEVEL=bpf_tile \
-	    GRADE=$(LAYOUT_GRADE) MODE=func CORNER=ss NETLIST=$(BUILD)/bpf_tile/3_place.v HANDOFF_SDC_LOGS=$(HANDOFF_CI)/logs \
-	    READ=$(HANDOFF_CI_RUN)/timing/func/SS/effective.sdc > $(HANDOFF_CI)/one_delay_changed.txt 2>&1; then \
+	@if $(MAKE) --no-print-directory handoff-sdc-check-one CHECK_COPY=$(HANDOFF_CI)/one_delay_changed.sdc CHECK_LEVEL=bpf_tile \
+	    CHECK_GRADE=$(LAYOUT_GRADE) CHECK_MODE=func CHECK_CORNER=ss CHECK_NETLIST=$(BUILD)/bpf_tile/3_place.v HANDOFF_SDC_LOGS=$(HANDOFF_CI)/logs \
+	    CHECK_READ=$(HANDOFF_CI_RUN)/timing/func/SS/effective.sdc > $(HANDOFF_CI)/one_delay_changed.txt 2>&1; then \
 	  cat $(HANDOFF_CI)/one_delay_changed.txt; echo "FAIL hand-off SDC check: it passed a copy with one input delay changed"; exit 1; \
 	elif grep -q "differs from sign-off's reading" $(HANDOFF_CI)/one_delay_changed.txt; then \
 	  echo "PASS hand-off SDC check: found the one input delay changed:"; grep "copy holds" $(HANDOFF_CI)/one_delay_changed.txt | head -1; \
