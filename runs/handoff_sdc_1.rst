@@ -24,12 +24,12 @@ tile, ``g1062``     +53.7 ps          +6.8 ps
 top, ``g1062``      +153.2 ps         +13.6 ps
 =================== ================= =================
 
-The hand-off rules of commit d829098 were then applied to that checkout:
+The hand-off rules of commit a751177 were then applied to that checkout:
 ``scripts/handoff_sdc.mk``, ``.py`` and ``.tcl`` and
-``tools/sdc_unit_lines.txt`` taken from d829098 (``git checkout d829098 --
+``tools/sdc_unit_lines.txt`` taken from a751177 (``git checkout a751177 --
 FILES``), and the hand-off section of ``flow/array/array.mk`` by ``git
 apply runs/handoff_sdc_1.diff``. ``make handoff`` run again changed no
-layout file, and wrote and checked the 24 SDC copies in 1 min 21 s.
+layout file, and wrote and checked the 24 SDC copies in 1 min 36 s.
 
 The first ``make handoff`` on the fresh checkout stopped at the top's
 placement. Make had read the Makefile before the tile's views existed, so
