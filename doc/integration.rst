@@ -18,14 +18,14 @@ the interface specification (Packet-Filter Stage Array: Interface), section 5.
 ===================
 
 ``clk`` (1.2 GHz at the ``g1200`` grade, 1.0625 GHz at ``g1062``; both
-grades are the one layout, signed off at each period, specification,
-section 7.1) and ``pclk`` (100 MHz) come from unrelated sources, and
-no timing between them is needed outside the block. Both resets are active
-low and asynchronous to their clocks. Each is synchronized inside the block,
-so the integration needs no reset synchronizer of its own, but both clocks
-must run while either reset is low. ``pclk`` may stop between APB
-transfers. The minimum reset lengths are 50 ns for
-each reset at the nominal clocks (interface specification, section 7).
+grades are the one layout, signed off at each period, specification, section
+7.1) and ``pclk`` (100 MHz) come from unrelated sources, and no timing
+between them is needed outside the block. Both resets are active low and
+asynchronous to their clocks. Each is synchronized inside the block, so the
+integration needs no reset synchronizer of its own, but both clocks must run
+while either reset is low. ``pclk`` may stop between APB transfers. The
+minimum reset lengths are 50 ns for each reset at the nominal clocks
+(interface specification, section 7).
 
 3 Packet buffer
 ===============

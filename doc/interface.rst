@@ -77,9 +77,10 @@ Bits      Field    Use
 The class and the ALU and compare operation codes follow eBPF's encoding.
 The access length (section 3.5) and ALU64 END do not: ALU64 END takes its
 byte order from the source bit, as in class ALU, and is not eBPF's
-unconditional byte swap. The word has no room for eBPF's 16-bit offset beside a guard and a 32-bit immediate,
-so the offset is 11 bits (-1,024 to +1,023), which still reaches every byte
-of the window from any base register value that the host compiler uses.
+unconditional byte swap. The word has no room for eBPF's 16-bit offset
+beside a guard and a 32-bit immediate, so the offset is 11 bits (-1,024 to
++1,023), which still reaches every byte of the window from any base register
+value that the host compiler uses.
 
 The classes are given in the table below. A stage of the wrong kind treats a
 word of another kind's class as a no-operation.
